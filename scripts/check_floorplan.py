@@ -217,13 +217,20 @@ above = set()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(net.getWire())
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        layer = None
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            layer = decoder.getTechVia().getTopLayer()
+        elif opcode == odb.dbWireDecoder.VIA:
+            layer = decoder.getVia().getTopLayer()
         if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in layers:
             above.add(net.getName())
+        opcode = decoder.next()
 judge("layers", not above, f"{len(above)} signal nets above Metal5" if above else "signal wires on Metal1 to Metal5")
 
 if failures:

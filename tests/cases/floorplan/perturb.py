@@ -7,7 +7,7 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("out")
-parser.add_argument("--fault", choices=["macro_in_band", "pin_on_wrong_edge", "short_chain", "flipped_macro"], required=True)
+parser.add_argument("--fault", choices=["macro_in_band", "pin_on_wrong_edge", "short_chain", "flipped_macro", "wire_above"], required=True)
 args = parser.parse_args()
 
 tech = Tech()
@@ -44,5 +44,16 @@ elif args.fault == "pin_on_wrong_edge":
 elif args.fault == "short_chain":
     flop = next(i for i in block.getInsts() if i.findITerm("SCD") is not None and i.findITerm("SCD").getNet() is not None)
     flop.findITerm("SCD").disconnect()
+elif args.fault == "wire_above":
+    net = block.findNet("scan_en")
+    layer = tech.getDB().getTech().findLayer("TopMetal1")
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    x, y = block.getCoreArea().xMin() + 20 * to_dbu, block.getCoreArea().yMin() + 20 * to_dbu
+    encoder.newPath(layer, "ROUTED")
+    encoder.addPoint(x, y)
+    encoder.addPoint(x + 50 * to_dbu, y)
+    encoder.end()
 print(f"perturb: {args.fault} planted in {args.out}")
 design.writeDb(args.out)
