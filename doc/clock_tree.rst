@@ -14,6 +14,12 @@ own, so you can rerun any stage alone once its inputs have changed.
    * - ``make cts``
      - ``8_cts.odb``
      - ``flow/cts.tcl``, ``flow/clock_report.tcl``
+   * - ``make repair``
+     - ``8_repair.odb``
+     - ``flow/repair.tcl``
+   * - ``make shift``
+     - ``8_shift.odb``
+     - ``flow/shift.tcl``
    * - ``make grt``
      - ``9_grt.odb``
      - ``flow/grt.tcl``
@@ -87,10 +93,21 @@ write-mask ties), and each such net is divided into tie cells that drive at most
 ``scan_en`` and ``test_mode`` are held constant by the mode constraints, so repair would leave them
 unbuffered, and their case analysis is lifted in the flow's own session while repair buffers them.
 
-After the tree, ``::clock_tree_built`` is set and the mode constraints are read again, so the port
-budgets count from the built clock's mean arrival. Setup is repaired first, by sizing and pin
-swaps only, and then hold, both at the slow and the fast corner together. Rebuffering is left
-out, because it strung about 50 buffers on one side path and ended 0.6 ns worse.
+The tree builder gives the small ``pclk`` tree a single level, whose root drove 32 leaves. After
+the tree is built, every clock net over the fanout limit is split into groups of nearby loads, each
+behind an ``sg13g2_buf_8`` of its own.
+
+Timing is repaired in two sessions after the tree, because ``repair_design`` crashed (a segment
+fault in ``dbModITerm::getParent``) when it ran in the session that had edited the tree. Each reads
+the mode constraints with ``::clock_tree_built`` set, so the port budgets count from the built
+clock's mean arrival. The ``repair`` stage repairs the functional mode: slew and load first, then
+setup by sizing and pin swaps only, then hold, at the slow and the fast corner together, and slew
+and load once more behind the hold buffers, which had driven macro inputs at 2 ns of slew.
+Rebuffering is left out, because it strung about 50 buffers on one side path and ended 0.6 ns
+worse. The ``shift`` stage reads the scan-shift constraints instead and repairs hold there. In
+shift both clock domains run on ``clk_core``, and the ``pclk`` branch behind its clock mux lags the
+core tree, so paths between the domains and along the scan chains need hold buffers that the
+functional mode never asks for.
 
 Clock trunk
 -----------

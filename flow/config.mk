@@ -25,7 +25,7 @@ ABC_SCRIPT := flow/abc_area.script
 
 # Floorplan
 UTILIZATION := 0.48
-GROWTH := 1.2
+GROWTH := 1.32
 ASPECT := 1.3
 DIE_MARGIN := 20
 
@@ -60,13 +60,16 @@ CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_BUFFER_DISTANCE := 200
 # Macro clock pins lead the register mean by about this much, fed from a tree net within reach
-CTS_MACRO_LEAD := 0.10
+CTS_MACRO_LEAD := 0.05
 CTS_FEED_REACH := 400
 # Clock gates whose registers arrive earlier than this on the register mean get delay buffers
 CTS_DELAY_BUFFER := sg13g2_buf_2
 CTS_GATE_TOLERANCE := 0.05
+# Leaves more than this ahead of the latest register get delay buffers
+CTS_SKEW_TARGET := 0.45
 # Loads of a tie net are grouped along bands of rows this high
 TIE_BAND := 20
+TIE_SPAN := 100
 CTS_SETUP_MARGIN := 0.10
 HOLD_MARGIN := 0.05
 HOLD_BUFFER_PERCENT := 30

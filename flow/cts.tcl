@@ -47,9 +47,26 @@ foreach tie [$block getInsts] {
     }
     if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
     set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+
+    # Cut the sorted loads into groups of nearby pins, never across a band or a longer span
+    set span [ord::microns_to_dbu $::env(TIE_SPAN)]
+    set groups {}
+    set members {}
+    foreach load $loads {
+        lassign $load iterm row x y
+        if {[llength $members] > 0} {
+            lassign [lindex $members 0] first_iterm first_row first_x
+            if {[llength $members] >= $::env(CTS_CLUSTER_SIZE) || $row != $first_row || $x - $first_x > $span} {
+                lappend groups $members
+                set members {}
+            }
+        }
+        lappend members $load
+    }
+    lappend groups $members
+
     set group 0
-    for {set first 0} {$first < [llength $loads]} {incr first $::env(CTS_CLUSTER_SIZE)} {
-        set members [lrange $loads $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+    foreach members $groups {
         set name "[$tie getName]_split_$group"
         set copy [odb::dbInst_create $block $master $name]
         set copy_net [odb::dbNet_create $block "${name}_net"]
@@ -203,13 +220,17 @@ proc gated_sinks {net} {
 
 # Near the west and east edges the leaves arrive late, so feed each macro buffer from the net
 # that puts the macro pins the wanted lead ahead of the register mean
-set mean [register_mean_arrival]
-foreach buffer $macro_buffers {
-    set name [$buffer getName]
-    set delay [expr {[clock_arrival $name/X] - [clock_arrival $name/A]}]
-    lassign [feed_from_tree [$buffer findITerm A] $delay [expr {$mean - $::env(CTS_MACRO_LEAD)}]] net error
-    puts "cts: $name fed from $net, [format %.3f $error] ns from the wanted arrival"
+proc feed_macros {buffers} {
+    set mean [register_mean_arrival]
+    foreach buffer $buffers {
+        set name [$buffer getName]
+        set delay [expr {[clock_arrival $name/X] - [clock_arrival $name/A]}]
+        lassign [feed_from_tree [$buffer findITerm A] $delay [expr {$mean - $::env(CTS_MACRO_LEAD)}]] net error
+        puts "cts: $name fed from $net, [format %.3f $error] ns from the wanted arrival"
+    }
 }
+feed_macros $macro_buffers
+set mean [register_mean_arrival]
 
 # The tree builder balances the clock gates' own tree coarsely and the gated registers came out
 # 0.4 ns early, so feed each gate from the register tree net that brings its registers to the mean
@@ -226,10 +247,29 @@ foreach gate [$block getInsts] {
     puts "cts: [$gate getName] fed from $net, its [llength $sinks] registers [format %.3f $error] ns from the mean"
 }
 
+# Insert a delay buffer ahead of a clock input, beside its cell
+proc delay_clock_input {input} {
+    set block [ord::get_db_block]
+    set inst [$input getInst]
+    incr ::delay_buffers
+    set number 0
+    while {[$block findInst clkdly_[incr number]] ne "NULL"} {}
+    set name clkdly_$number
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # Delay the gates whose registers still arrive early, one buffer at a time ahead of the gate's
 # clock pin, until the next buffer would overshoot the mean
-set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-set inserted 0
+set ::delay_buffers 0
 foreach gate [$block getInsts] {
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
     set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
@@ -242,22 +282,12 @@ foreach gate [$block getInsts] {
         set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
         if {$early < 0.5 * $step || $early < $::env(CTS_GATE_TOLERANCE)} break
         set before [clock_arrival [$gate getName]/CLK]
-        set clock [$gate findITerm CLK]
-        set name "clkdly_[incr inserted]"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$clock getNet]
-        $clock disconnect
-        $clock connect $net
-        [$buffer findITerm X] connect $net
-        $buffer setLocation {*}[$gate getLocation]
-        $buffer setPlacementStatus PLACED
+        delay_clock_input [$gate findITerm CLK]
         set step [expr {[clock_arrival [$gate getName]/CLK] - $before}]
     }
     puts "cts: [$gate getName] registers [format %.3f $early] ns early"
 }
-puts "cts: $inserted delay buffers ahead of clock gates"
+puts "cts: $::delay_buffers delay buffers ahead of clock gates"
 
 # Remove the gates' tree buffers that are left without a load
 set removed 1
@@ -280,37 +310,118 @@ puts "cts: $count clock buffers left without a load removed"
 detailed_placement
 estimate_parasitics -placement
 
-# Report the tree before timing repair
-report_clock_tree cts
-report_clock_trunk cts
-report_clock_skew -setup -digits 3
-report_check_types -max_fanout -violators
+# Split every clock net over the fanout limit into groups of nearby loads, each behind a buffer of
+# its own. The tree builder gave the small pclk tree a single level of 32 leaves.
+set master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+    set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+    set groups [expr {int(ceil([llength $loads] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set name "clksplit_[incr split]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set group_net [odb::dbNet_create $block "${name}_net"]
+        $group_net setSigType CLOCK
+        set x 0
+        set y 0
+        set members [lrange $loads $first [expr {$first + $size - 1}]]
+        foreach member $members {
+            lassign $member iterm load_x load_y
+            $iterm disconnect
+            $iterm connect $group_net
+            incr x $load_x
+            incr y $load_y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $group_net
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "cts: [$net getName] split into $groups groups of at most $size loads"
+}
+detailed_placement
+estimate_parasitics -placement
 
-# Repair setup, then hold, at both corners with the budgets counted from the built tree
-repair_design
-# Leave rebuffering out. With it the repair strung 50 buffers on one side path here and ended
-# 0.6 ns worse than sizing and swaps alone.
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# Return the register clock pins on a net
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[regexp {^(RM_IHPSG13_|sg13g2_s?lgcp)} [[[$iterm getInst] getMaster] getName]]} continue
+        lappend sinks "[[$iterm getInst] getName]/CLK"
+    }
+    return $sinks
+}
 
-# Repair slew and load again behind the hold buffers, which drove macro inputs at 2 ns of slew
-repair_design
+# The leaves nearest the root arrive well ahead of those at the die's corners. Delay each leaf
+# whose earliest register is more than the skew target ahead of the latest register, one buffer at
+# a time ahead of the leaf buffer, and take the last buffer back if it makes the leaf the latest.
+set registers [lindex [clock_sink_arrivals] 0]
+set latest [tcl::mathfunc::max {*}[dict values $registers]]
+set floor [expr {$latest - $::env(CTS_SKEW_TARGET)}]
+set by_name {}
+foreach inst [$block getInsts] {
+    dict set by_name [string map {\\ ""} [$inst getName]] $inst
+}
+set leaves {}
+dict for {pin time} $registers {
+    if {$time >= $floor} continue
+    set net [[[dict get $by_name [string map {\\ ""} [file dirname $pin]]] findITerm CLK] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(clkbuf|clkdly|clksplit)_} [$driver getName]] || [string match clkbuf_macro_* [$driver getName]]} continue
+    dict set leaves [$driver getName] $driver
+}
+set before $::delay_buffers
+dict for {name leaf} $leaves {
+    set sinks [leaf_sinks [[$leaf findITerm X] getNet]]
+    while {1} {
+        set times {}
+        foreach sink $sinks {
+            lappend times [clock_arrival $sink]
+        }
+        if {[tcl::mathfunc::min {*}$times] >= $floor} break
+        set buffer [delay_clock_input [$leaf findITerm A]]
+        set times {}
+        foreach sink $sinks {
+            lappend times [clock_arrival $sink]
+        }
+        if {[tcl::mathfunc::max {*}$times] > $latest} {
+            set upper [[$buffer findITerm A] getNet]
+            set net [[$buffer findITerm X] getNet]
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $upper
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            break
+        }
+    }
+}
+puts "cts: [dict size $leaves] leaves over [format %.3f $::env(CTS_SKEW_TARGET)] ns ahead of the latest register, [expr {$::delay_buffers - $before}] delay buffers ahead of them"
+detailed_placement
+estimate_parasitics -placement
+
+# Feed the macros again for the mean that the delayed leaves moved
+feed_macros $macro_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 
-# Report at both corners
+# Report the tree
 estimate_parasitics -placement
 report_clock_tree cts
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew cap fanout} -digits 3
-    report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 3
-}
-report_design_area
-report_tns -digits 3
-puts "cts: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, total [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
-puts "cts: worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns, total [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
+report_clock_trunk cts
+report_check_types -max_fanout -violators
 
 save_stage 8_cts

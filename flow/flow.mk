@@ -15,12 +15,13 @@ export UTILIZATION GROWTH ASPECT DIE_MARGIN PIN_CHANNEL BAND_HEIGHT MACRO_HALO
 export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL SCAN_CHAINS PEAK_POWER_MW POWER_MARGIN
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
-export TIE_BAND CTS_DELAY_BUFFER CTS_GATE_TOLERANCE CTS_MACRO_LEAD CTS_FEED_REACH CTS_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export TIE_BAND TIE_SPAN CTS_DELAY_BUFFER CTS_GATE_TOLERANCE CTS_MACRO_LEAD CTS_FEED_REACH CTS_SKEW_TARGET CTS_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export GRT_ADJUSTMENTS GRT_SETUP_MARGIN FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUNDS
 
 FLOW_SDC := constraints/bfw_func.sdc
+SHIFT_SDC := constraints/bfw_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
-export FLOW_SDC
+export FLOW_SDC SHIFT_SDC
 
 # Each stage's key holds the checksums of what it reads and is rewritten only when they change,
 # so a stage reruns on a change of content and never on a bare change of date.
@@ -33,7 +34,7 @@ endef
 OR_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 OR_PY = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python
 
-.PHONY: flow synth floorplan macros pins scan pdn place cts grt drt final eco gds images check-floorplan check-floorplan-bad FORCE
+.PHONY: flow synth floorplan macros pins scan pdn place cts repair shift grt drt final eco gds images check-floorplan check-floorplan-bad FORCE
 flow: place
 synth: $(RUN_DIR)/1_synth.v
 floorplan: $(RUN_DIR)/2_floorplan.odb
@@ -43,6 +44,8 @@ scan: $(RUN_DIR)/5_scan.odb
 pdn: $(RUN_DIR)/6_pdn.odb
 place: $(RUN_DIR)/7_place.odb
 cts: $(RUN_DIR)/8_cts.odb
+repair: $(RUN_DIR)/8_repair.odb
+shift: $(RUN_DIR)/8_shift.odb
 grt: $(RUN_DIR)/9_grt.odb
 drt: $(RUN_DIR)/10_drt.odb
 final: $(RUN_DIR)/11_final.odb $(RUN_DIR)/11_final.gds
@@ -84,8 +87,12 @@ $(RUN_DIR)/7_place.key: $(RUN_DIR)/6_pdn.odb FORCE
 
 # 8 to 11 clock tree, routing and final views
 $(RUN_DIR)/8_cts.key: $(RUN_DIR)/7_place.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(TIE_BAND) $(CTS_DELAY_BUFFER) $(CTS_GATE_TOLERANCE) $(CTS_MACRO_LEAD) $(CTS_FEED_REACH) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
-$(RUN_DIR)/9_grt.key: $(RUN_DIR)/8_cts.odb FORCE
+	$(call stage_key,$@,$< flow/common.tcl flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(TIE_BAND) $(TIE_SPAN) $(CTS_DELAY_BUFFER) $(CTS_GATE_TOLERANCE) $(CTS_MACRO_LEAD) $(CTS_FEED_REACH) $(CTS_SKEW_TARGET))
+$(RUN_DIR)/8_repair.key: $(RUN_DIR)/8_cts.odb FORCE
+	$(call stage_key,$@,$< flow/common.tcl flow/repair.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+$(RUN_DIR)/8_shift.key: $(RUN_DIR)/8_repair.odb FORCE
+	$(call stage_key,$@,$< flow/common.tcl flow/shift.tcl $(SDC_FILES),$(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+$(RUN_DIR)/9_grt.key: $(RUN_DIR)/8_shift.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/grt.tcl flow/clock_report.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(RUN_DIR)/10_drt.key: $(RUN_DIR)/9_grt.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/drt.tcl,$(FILL_CELLS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
@@ -123,7 +130,7 @@ check-floorplan: $(RUN_DIR)/7_place.odb
 	$(OR_PY) scripts/check_floorplan.py $< --stage place
 
 # The check must fail on each fault planted in a copy of the placed database
-FLOORPLAN_FAULTS := macro_in_band flipped_macro pin_on_wrong_edge short_chain
+FLOORPLAN_FAULTS := macro_in_band flipped_macro pin_on_wrong_edge short_chain wire_above
 check-floorplan-bad: $(RUN_DIR)/7_place.odb
 	@for fault in $(FLOORPLAN_FAULTS); do \
 		$(OR_PY) tests/cases/floorplan/perturb.py $< $(RUN_DIR)/bad.odb --fault $$fault || exit 1; \

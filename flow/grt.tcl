@@ -1,7 +1,7 @@
 # Global routing of bfw
 source flow/common.tcl
 source flow/clock_report.tcl
-load_stage 8_cts
+load_stage 8_shift
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set block [ord::get_db_block]
