@@ -36,8 +36,8 @@ own, so you can rerun any stage alone once its inputs have changed.
      - ``build/views/``
      - ``flow/views.tcl``
    * - ``make eco``
-     - ``12_eco.odb``
-     - ``flow/eco.tcl``
+     - ``eco/10_drt.odb``, then ``eco/11_final.*`` as above
+     - ``flow/eco.tcl``, ``flow/final.tcl``, ``flow/gds.py``
    * - ``make signoff``
      - ``build/signoff/bfw/``
      - the sign-off tool on ``signoff/bfw.toml``
@@ -139,6 +139,19 @@ decap cells break the Metal1 spacing rule. Detailed routing runs to zero violati
 iterations, and the database is saved. Up to three rounds of antenna repair follow. The fill is
 taken out for each round, since the diodes need free sites beside the gates (DPL-0036 otherwise),
 and put back before the next detailed route.
+
+Timing ECO
+----------
+
+The routed database is repaired once more on the final stage's extracted parasitics, with each
+corner's SPEF read for that corner. The fill is removed, slew and load are repaired with a 10%
+margin, setup by sizing and pin swaps, and then hold. Cells that the repair did not touch are
+locked while the new and resized cells are legalized, the wires of every net on a changed cell are
+destroyed, and those nets are routed again incrementally. Antenna repair and detailed routing are
+repeated if the new wires break the rule, and the rows are filled again. The result is written to
+``build/flow/eco/10_drt.odb``, where the final stage and the GDS stream then run as they do for the
+routed database. ``build/flow/eco/`` holds the delivered layout, which the sign-off configuration,
+the pictures, the views and the project's own checks read.
 
 Final views
 -----------

@@ -26,13 +26,13 @@ also point any input elsewhere on the make command line.
      - Final design
      - ``CHECK_STAGE=place``
    * - ``CHECK_ODB``
-     - ``build/flow/11_final.odb``
+     - ``build/flow/eco/11_final.odb``
      - ``build/flow/7_place.odb``
    * - ``CHECK_NETLIST``
-     - ``build/flow/11_final.v``
+     - ``build/flow/eco/11_final.v``
      - ``build/checks/7_place.v``
    * - ``CHECK_LAYOUT``
-     - ``build/flow/11_final.gds``
+     - ``build/flow/eco/11_final.gds``
      - ``build/checks/7_place.def``
    * - ``CHECK_IR_DIR``
      - ``build/signoff/bfw/ir``

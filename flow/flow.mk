@@ -3,6 +3,9 @@
 include flow/config.mk
 
 RUN_DIR ?= $(BUILD)/flow$(if $(LANES),/lanes$(LANES))
+ECO_DIR := $(RUN_DIR)/eco
+# The delivered layout is the one after the timing ECO
+FINAL_DIR := $(ECO_DIR)
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
@@ -26,7 +29,7 @@ export FLOW_SDC SHIFT_SDC
 # Each stage's key holds the checksums of what it reads and is rewritten only when they change,
 # so a stage reruns on a change of content and never on a bare change of date.
 define stage_key
-	@mkdir -p $(RUN_DIR)
+	@mkdir -p $(dir $(1))
 	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(3)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "key changed: $(1)"; fi
 endef
@@ -49,7 +52,7 @@ shift: $(RUN_DIR)/8_shift.odb
 grt: $(RUN_DIR)/9_grt.odb
 drt: $(RUN_DIR)/10_drt.odb
 final: $(RUN_DIR)/11_final.odb $(RUN_DIR)/11_final.gds
-eco: $(RUN_DIR)/12_eco.odb
+eco: $(ECO_DIR)/11_final.odb $(ECO_DIR)/11_final.gds
 
 # 1 synthesis
 $(RUN_DIR)/1_synth.key: FORCE
@@ -99,12 +102,25 @@ $(RUN_DIR)/10_drt.key: $(RUN_DIR)/9_grt.odb FORCE
 $(RUN_DIR)/11_final.key: $(RUN_DIR)/10_drt.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/final.tcl flow/clock_report.tcl,)
 
-# 12 timing ECO on the routed database, by default on the flow's own extraction
+# 12 timing ECO on the routed database, on the flow's own extraction. Its routed database goes to
+# ECO_DIR as 10_drt.odb, and the final stage and the GDS then run there as they do in RUN_DIR.
 ECO_SPEF_SLOW ?= $(RUN_DIR)/11_final.spef
 ECO_SPEF_FAST ?= $(RUN_DIR)/11_final.spef
-export ECO_SPEF_SLOW ECO_SPEF_FAST
-$(RUN_DIR)/12_eco.key: $(RUN_DIR)/11_final.odb FORCE
-	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST
+$(ECO_DIR)/10_drt.key: $(RUN_DIR)/11_final.odb FORCE
+	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
+$(ECO_DIR)/10_drt.odb: $(ECO_DIR)/10_drt.key
+	@start=$$(date +%s); \
+	$(OR_RUN) -log $(ECO_DIR)/12_eco.log flow/eco.tcl; status=$$?; \
+	echo "eco: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 -a -f $@
+$(ECO_DIR)/11_final.key: $(ECO_DIR)/10_drt.odb FORCE
+	$(call stage_key,$@,$< flow/common.tcl flow/final.tcl flow/clock_report.tcl,)
+$(ECO_DIR)/11_final.odb: $(ECO_DIR)/11_final.key
+	@start=$$(date +%s); \
+	RUN_DIR=$(ECO_DIR) $(OR_RUN) -log $(ECO_DIR)/11_final.log flow/final.tcl; status=$$?; \
+	echo "final: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 -a -f $@
 
 # Warnings of names that match nothing: port, pin, instance, clock, net, empty -from/-through/-to
 UNMATCHED := \[WARNING STA-(0366|0363|0349|0351|0361|0471|0472|0473)\]
@@ -144,11 +160,11 @@ check-floorplan-bad: $(RUN_DIR)/7_place.odb
 KLAYOUT ?= klayout
 export SRAM_DIR MACROS TOP
 gds: $(RUN_DIR)/11_final.gds
-$(RUN_DIR)/11_final.gds: $(RUN_DIR)/11_final.odb flow/gds.py
+%/11_final.gds: %/11_final.odb flow/gds.py
 	@start=$$(date +%s); \
-	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(RUN_DIR)/11_final.def -rd gds_file=$@.tmp > $(RUN_DIR)/11_gds.log 2>&1 || { tail -20 $(RUN_DIR)/11_gds.log; exit 1; }; \
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$*/11_final.def -rd gds_file=$@.tmp > $*/11_gds.log 2>&1 || { tail -20 $*/11_gds.log; exit 1; }; \
 	mv $@.tmp $@; \
-	tail -1 $(RUN_DIR)/11_gds.log; \
+	tail -1 $*/11_gds.log; \
 	echo "gds: $$(( $$(date +%s) - start )) s"
 
 # Layout pictures of the placed and the final database
@@ -159,20 +175,20 @@ $(RUN_DIR)/7_place.def: $(RUN_DIR)/7_place.odb
 $(IMAGE_DIR)/placed.png: $(RUN_DIR)/7_place.def flow/image.py
 	@mkdir -p $(IMAGE_DIR)
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$< -rd png_file=$@
-$(IMAGE_DIR)/final.png: $(RUN_DIR)/11_final.odb flow/image.py
+$(IMAGE_DIR)/final.png: $(FINAL_DIR)/11_final.odb flow/image.py
 	@mkdir -p $(IMAGE_DIR)
-	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(RUN_DIR)/11_final.def -rd png_file=$@
+	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(FINAL_DIR)/11_final.def -rd png_file=$@
 
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and one Liberty view a corner
 VIEW_DIR := $(BUILD)/views
 TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 .PHONY: views
-views: $(RUN_DIR)/11_final.gds
+views: $(FINAL_DIR)/11_final.gds
 	@mkdir -p $(VIEW_DIR)
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/slow.log flow/views.tcl
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=typ VIEW_LIBS="$(TYP_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/typ.log flow/views.tcl
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/fast.log flow/views.tcl
+	RUN_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/slow.log flow/views.tcl
+	RUN_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=typ VIEW_LIBS="$(TYP_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/typ.log flow/views.tcl
+	RUN_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/fast.log flow/views.tcl
 	@ls $(VIEW_DIR)
 
 # Sign-off from a clean checkout: the whole flow to GDS, the pictures, the sign-off tool, then the
@@ -181,7 +197,7 @@ views: $(RUN_DIR)/11_final.gds
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff/bfw
 .PHONY: signoff
-signoff: $(RUN_DIR)/11_final.gds images
+signoff: $(FINAL_DIR)/11_final.gds images
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/*.status
 	@echo "signoff: signoff run signoff/bfw.toml, log in $(BUILD)/signoff/bfw.log"; \
@@ -189,7 +205,7 @@ signoff: $(RUN_DIR)/11_final.gds images
 	echo $$? > $(BUILD)/signoff/tool.status; \
 	tail -40 $(BUILD)/signoff/bfw.log
 	@echo "signoff: floorplan targets on the final layout"; \
-	$(OR_PY) scripts/check_floorplan.py $(RUN_DIR)/11_final.odb --stage final; \
+	$(OR_PY) scripts/check_floorplan.py $(FINAL_DIR)/11_final.odb --stage final; \
 	echo $$? > $(BUILD)/signoff/floorplan.status
 	@echo "signoff: the project's own checks"
 	@$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/signoff/checks.status

@@ -18,9 +18,9 @@ CHECK_NETLIST ?= $(CHECK_DIR)/7_place.v
 CHECK_LAYOUT ?= $(CHECK_DIR)/7_place.def
 CHECK_IR_DIR ?= $(CHECK_DIR)/ir
 else
-CHECK_ODB ?= $(BUILD)/flow/11_final.odb
-CHECK_NETLIST ?= $(BUILD)/flow/11_final.v
-CHECK_LAYOUT ?= $(BUILD)/flow/11_final.gds
+CHECK_ODB ?= $(FINAL_DIR)/11_final.odb
+CHECK_NETLIST ?= $(FINAL_DIR)/11_final.v
+CHECK_LAYOUT ?= $(FINAL_DIR)/11_final.gds
 CHECK_IR_DIR ?= $(SIGNOFF_DIR)/ir
 endif
 CHECK_SDC ?= constraints/bfw_func.sdc

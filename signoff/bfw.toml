@@ -2,9 +2,9 @@ include = "signoff/bfw.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed views come from the flow's folder, or from another with -D layout=FOLDER
+# The routed views come from the timing ECO's folder, or from another with -D layout=FOLDER
 [vars]
-layout = "build/flow"
+layout = "build/flow/eco"
 
 [files]
 synth = "build/flow/1_synth.v"
