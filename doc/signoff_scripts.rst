@@ -88,6 +88,10 @@ The checks
 All limits are the specification's. The DC limits are read from the kit's technology LEF for each
 layer, so no current limit is typed into the scripts.
 
+There is no clock-pin slew script, because the mode constraints set no slew limit on clock paths.
+Clock-pin slew is held to the kit's Liberty limits by the sign-off tool's electrical check, and to
+150 ps at the typical corner by its clocks check.
+
 How each check works
 --------------------
 

@@ -82,3 +82,7 @@ GRT_SETUP_MARGIN := 0.05
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 DRT_END_ITERATION := 64
 DRT_ANTENNA_ROUNDS := 3
+
+# Timing ECO
+# Macro inputs slower than this get a stronger driver (the kit's limits there are 0.38 to 0.595 ns)
+ECO_MACRO_SLEW := 0.30

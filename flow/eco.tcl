@@ -26,8 +26,61 @@ foreach inst [$block getInsts] {
 # and resized cells move.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+
+# Size up the buffers that drive pins over the slew limit. Most sit across a macro from its pins,
+# so their routes detour around it. repair_design buffered such nets at their Steiner points, which
+# gave the same detours, and its fanout buffers on the BIST expect bus cost 0.6 ns of setup there.
+set by_name {}
+foreach inst [$block getInsts] {
+    dict set by_name [string map {\\ ""} [$inst getName]] $inst
+}
+set sized 0
+set others {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins [get_pins $pin]
+        }
+    }
+
+    # Take macro inputs over a tighter target too, since legalizing the sized cells and routing
+    # them again adds slew that this session does not see
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $::env(ECO_MACRO_SLEW)} {
+            lappend pins $pin
+        }
+    }
+    set drivers {}
+    foreach pin $pins {
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set others {}
+    foreach name [dict keys $drivers] {
+        set inst [dict get $by_name [string map {\\ ""} $name]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_buf_(\d+)$} $master -> strength] || $strength >= 16} {
+            lappend others "$name ($master)"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [expr {$strength < 8 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]]
+        incr sized
+    }
+}
+puts "eco: $sized buffers driving pins over the slew limit sized up, [llength $others] other drivers left: [lrange $others 0 9]"
+report_check_types -max_slew -max_capacitance -violators
+
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence "sizeup,swap"
+
+# Repair hold on the scan paths as well. The functional mode holds scan_en low, but in shift the
+# same clk_core tree clocks them, and the first routed layout had a scan path short of hold there.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 foreach inst [$block getInsts] {
     set name [$inst getName]

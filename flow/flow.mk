@@ -34,6 +34,7 @@ define stage_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "key changed: $(1)"; fi
 endef
 
+SIGNOFF ?= signoff
 OR_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 OR_PY = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python
 
@@ -102,13 +103,18 @@ $(RUN_DIR)/10_drt.key: $(RUN_DIR)/9_grt.odb FORCE
 $(RUN_DIR)/11_final.key: $(RUN_DIR)/10_drt.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/final.tcl flow/clock_report.tcl,)
 
-# 12 timing ECO on the routed database, on the flow's own extraction. Its routed database goes to
-# ECO_DIR as 10_drt.odb, and the final stage and the GDS then run there as they do in RUN_DIR.
-ECO_SPEF_SLOW ?= $(RUN_DIR)/11_final.spef
-ECO_SPEF_FAST ?= $(RUN_DIR)/11_final.spef
-export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST
-$(ECO_DIR)/10_drt.key: $(RUN_DIR)/11_final.odb FORCE
-	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
+# 12 timing ECO on the routed database, timed on the sign-off tool's extraction of each corner,
+# since the flow's own extraction read setup 0.4 ns better at the slow corner. Its routed database
+# goes to ECO_DIR as 10_drt.odb, and the final stage and the GDS then run there as in RUN_DIR.
+ROUTE_PARASITICS := $(BUILD)/signoff/route/parasitics
+ECO_SPEF_SLOW ?= $(ROUTE_PARASITICS)/slow_1p08V_125C.spef
+ECO_SPEF_FAST ?= $(ROUTE_PARASITICS)/fast_1p32V_m40C.spef
+$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(RUN_DIR)/11_final.gds
+	$(SIGNOFF) run signoff/bfw.toml -D layout=$(RUN_DIR) --only parasitics --out $(BUILD)/signoff/route > $(BUILD)/signoff/route.log 2>&1; \
+	tail -n 3 $(BUILD)/signoff/route.log; test -f $(ECO_SPEF_SLOW) -a -f $(ECO_SPEF_FAST)
+export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MACRO_SLEW
+$(ECO_DIR)/10_drt.key: $(RUN_DIR)/11_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
+	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS) $(ECO_MACRO_SLEW))
 $(ECO_DIR)/10_drt.odb: $(ECO_DIR)/10_drt.key
 	@start=$$(date +%s); \
 	$(OR_RUN) -log $(ECO_DIR)/12_eco.log flow/eco.tcl; status=$$?; \
@@ -194,7 +200,6 @@ views: $(FINAL_DIR)/11_final.gds
 # Sign-off from a clean checkout: the whole flow to GDS, the pictures, the sign-off tool, then the
 # floorplan targets and the project's own checks, which read the tool's parasitics. Each step runs
 # whatever the one before gave, and the target fails if any of them failed.
-SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff/bfw
 .PHONY: signoff
 signoff: $(FINAL_DIR)/11_final.gds images

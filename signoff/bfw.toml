@@ -43,8 +43,8 @@ from_ns = "iterate_start_ns"
 to_ns = "iterate_end_ns"
 
 # Supply taps on the TopMetal2 ring, as the pdn stage places and prints them
-sources.VDD = [["TopMetal2", 428.40, 1984.38], ["TopMetal2", 1285.20, 1984.38], ["TopMetal2", 2142.00, 1984.38], ["TopMetal2", 856.80, 7.68], ["TopMetal2", 1713.60, 7.68]]
-sources.VSS = [["TopMetal2", 856.80, 1973.38], ["TopMetal2", 1713.60, 1973.38], ["TopMetal2", 428.40, 18.68], ["TopMetal2", 1285.20, 18.68], ["TopMetal2", 2142.00, 18.68]]
+sources.VDD = [["TopMetal2", 442.16, 2048.64], ["TopMetal2", 1326.48, 2048.64], ["TopMetal2", 2210.80, 2048.64], ["TopMetal2", 884.32, 7.68], ["TopMetal2", 1768.64, 7.68]]
+sources.VSS = [["TopMetal2", 884.32, 2037.64], ["TopMetal2", 1768.64, 2037.64], ["TopMetal2", 442.16, 18.68], ["TopMetal2", 1326.48, 18.68], ["TopMetal2", 2210.80, 18.68]]
 
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
@@ -80,10 +80,10 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]"]
 reason = "APB address bits 1 and 0 are ignored, and no register has write bits 15 to 4"
 
-# The scan chains end wherever placement puts their last flop, here on two APB registers
+# The scan chains end wherever placement puts their last flop, here on two APB read data registers
 [[crossing]]
 scheme = "other"
-from = ["apb_idle_timeout*", "apb_prdata*"]
+from = ["apb_prdata*"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "scan_out carries a chain's last flop only in shift mode, where pclk is replaced by clk_core; in func and bist the port has no function"
