@@ -143,12 +143,19 @@ and put back before the next detailed route.
 Timing ECO
 ----------
 
-The routed database is repaired once more on the final stage's extracted parasitics, with each
-corner's SPEF read for that corner. The fill is removed, slew and load are repaired with a 10%
-margin, setup by sizing and pin swaps, and then hold. Cells that the repair did not touch are
+The routed database is repaired once more on extracted parasitics, with each corner's SPEF read
+for that corner. They are the sign-off tool's extraction of the routed layout (``signoff run
+--only parasitics`` into ``build/signoff/route/``), since the flow's own extraction read setup
+0.4 ns better at the slow corner. The fill is removed, and the buffers that drive pins
+over the slew limit, or macro inputs slower than 0.30 ns, are sized up in two passes, which keeps
+their routes. Setup is then repaired by sizing and pin swaps, and hold with ``scan_en`` free, so
+that the scan paths are repaired too. Cells that the repair did not touch are
 locked while the new and resized cells are legalized, the wires of every net on a changed cell are
-destroyed, and those nets are routed again incrementally. Antenna repair and detailed routing are
-repeated if the new wires break the rule, and the rows are filled again. The result is written to
+destroyed, and those nets are routed again incrementally. The ECO first takes the double-width rule
+off the clock trunk, because the incremental route rerouted the three trunk nets with the rule and
+left each in two pieces, with no marker from the router. The trunk nets stay under 0.2 pF, far
+under the 1.0 pF that one cut carries. Antenna repair and detailed routing are
+repeated, up to six rounds, if the new wires break the rule, and the rows are filled again. The result is written to
 ``build/flow/eco/10_drt.odb``, where the final stage and the GDS stream then run as they do for the
 routed database. ``build/flow/eco/`` holds the delivered layout, which the sign-off configuration,
 the pictures, the views and the project's own checks read.

@@ -70,7 +70,7 @@ First review
      - Serious
      - ``txs_pipe`` has no reset.
      - ``reset_core``; four-state check of ``txs_out_valid``
-     - Open (four-state check not yet run)
+     - Closed (``check-xstate`` passes on the RTL and on the netlist after the timing ECO)
    * - R8
      - ``presetn`` asserted in the capture cycle of ``cdc_cfg`` clears the held data, and the core stores a
        mix of old and default values.
@@ -96,7 +96,8 @@ First review
      - Macros lead the register tree's mean by at most 0.2 ns, skew is measured over every sink with
        macro clock pins, and pin channels leave room for hold cells.
      - Skew script on the clock-tree and final databases
-     - Open
+     - Closed on the routed layout before the timing ECO (0.527 ns skew and 0.089 ns lead at the
+       slow corner, :doc:`../runs/signoff_4`)
    * - R12
      - The clock trunk's current limit covered the wire only, but one cut carries only 1.0 pF worth.
      - Minor
@@ -112,10 +113,10 @@ First review
    * - R14
      - An outline sized from the synthesized area lands at about 51% on the final layout.
      - Minor
-     - The outline is sized from the synthesized area times 1.2, and utilization is judged on the final
+     - The outline is sized from the synthesized and scan area times 1.32, and utilization is judged on the final
        layout.
      - Floorplan check in CI at placement and on the final layout
-     - Open (final layout not yet checked)
+     - Closed (46.4% on the routed layout, 46.6% after the timing ECO, with a growth factor of 1.32)
 
 Second review
 -------------

@@ -56,13 +56,14 @@ Outline
 -------
 
 Utilization is judged on the final layout as standard cells and macros over the core, without
-fill, and must stay at or below 48%. The clock tree, repair and hold cells add 15 to 20% to the
-synthesized cell area, and scan replacement adds the difference between each flop and its
-mux-scan twin (about 14 um2 a flop). The floorplan stage therefore sizes the core as
+fill, and must stay at or below 48%. Scan replacement adds the difference between each flop and its
+mux-scan twin (about 14 um2 a flop). The tie cells, the clock tree and the repair and hold cells
+then added 27% to that area on the first routed layout, which came out at 49.2% with a factor of
+1.2, and 23% on the second. The floorplan stage therefore sizes the core as
 
 .. math::
 
-   A_{core} = \frac{1.2\,(A_{cells} + A_{scan}) + A_{macros}}{0.48}
+   A_{core} = \frac{1.32\,(A_{cells} + A_{scan}) + A_{macros}}{0.48}
 
 and makes it 1.3 times as wide as it is high, rounded up to the site width (0.48 um) and row
 height (3.78 um). The die is 20 um larger than the core on every side, rounded up to the same grid,
@@ -74,15 +75,17 @@ which gives margins of 20.16 um west and east and 22.68 um south and north.
    * - Quantity
      - Value
    * - Synthesized standard cells
-     - 51,425 cells, 749,532 um2
+     - 56,788 cells, 790,505 um2
    * - Added by scan replacement
-     - 7,010 flops, 101,752 um2
+     - 7,021 flops, 101,911 um2
    * - Macros
      - 1,341,561 um2
    * - Core
-     - 2,530.08 x 1,946.70 um (4.93 mm2)
+     - 2,612.64 x 2,010.96 um (5.25 mm2)
    * - Die
-     - 2,570.40 x 1,992.06 um
+     - 2,652.96 x 2,056.32 um
+   * - Final utilization
+     - 46.4% routed, 46.6% after the timing ECO
 
 The height must hold the macro columns (6 x 136.97 um plus three 80 um channels), the 300 um band
 and the weight macros (118.78 um), 1,480.6 um in all, and the floorplan stage stops if it does not.

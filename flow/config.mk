@@ -86,3 +86,4 @@ DRT_ANTENNA_ROUNDS := 3
 # Timing ECO
 # Macro inputs slower than this get a stronger driver (the kit's limits there are 0.38 to 0.595 ns)
 ECO_MACRO_SLEW := 0.30
+ECO_ANTENNA_ROUNDS := 6

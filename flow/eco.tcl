@@ -22,6 +22,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Take the double-width rule off the clock trunk, whose nets stay far under the 1.0 pF that one
+# cut carries. The incremental route rerouted them and left each of the three in two pieces with
+# the rule, though it reported no marker.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        puts "eco: [$net getName] routed with the default rule"
+        $net setNonDefaultRule NULL
+    }
+}
+
 # Repair with fill taken out. Unchanged cells are locked around legalization, so that only new
 # and resized cells move.
 remove_fillers
@@ -120,7 +130,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DIR)/10_drt_violations.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
 # Repair antennas that the new routes made, a few rounds at most
-for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     if {![check_antennas]} break
     puts "eco: antenna repair round $round"
     repair_antennas sg13g2_antennanp -iterations 1

@@ -78,3 +78,43 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0 router markers, 0 antenna
      - 1,082,000
      - 49.2%
+   * - :doc:`route_2`
+     - ``6805d0b`` (RTL of ``d80b1a4``)
+     - GDS
+     - -0.186 (flow extraction)
+     - -0.649
+     - -0.108
+     - 0
+     - 0 router markers
+     - 1,094,130
+     - 46.4%
+   * - :doc:`signoff_3`
+     - ``6805d0b``
+     - Whole sign-off of the routed layout
+     - -0.603
+     - -22.6
+     - -0.094 (fast), -0.011 (shift)
+     - 0
+     - 0
+     - 1,094,130
+     - 46.4%
+   * - :doc:`eco_1`
+     - ``dbff99c``
+     - Timing ECO, three rounds
+     - +0.023 on the sign-off extraction, in the ECO's own timer
+     - 0
+     - met in the ECO's own timer
+     - n/a
+     - 0 router markers
+     - 1,107,200
+     - 46.6%
+   * - :doc:`signoff_4`
+     - ``dbff99c``
+     - Whole sign-off after the ECO (clock trunk open)
+     - -0.077
+     - -0.085
+     - -0.010 (fast)
+     - n/a
+     - 9, on the trunk
+     - 1,107,200
+     - 46.6%

@@ -142,11 +142,13 @@ def width_at(wires, layer, start, end):
     return min(ends) / dbu
 
 
-def cuts_at(vias, cut, points):
+def cuts_at(vias, cut, start, end):
+    span = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1]))
     found = []
-    for point in points:
+    for point in (start, end):
         key = (cut, int(point[0] / dbu // BUCKET), int(point[1] / dbu // BUCKET))
-        found += [count for box, count in vias.get(key, []) if inside(point, box)]
+        found += [count for box, count in vias.get(key, [])
+                  if box[0] <= span[2] and span[0] <= box[2] and box[1] <= span[3] and span[1] <= box[3]]
     return max(found) if found else None
 
 
@@ -203,9 +205,8 @@ for name in args.nets.split():
                 cut = cut_above(lower)
                 if cut not in limits:
                     stop(f"{path} line {number}: no limit for {cut}")
-                # The solver may put a via's two nodes apart within its array.
-                middle = ((start[0] + end[0]) // 2, (start[1] + end[1]) // 2)
-                count = cuts_at(vias, cut, (middle, start, end))
+                # The solver may put a via's two nodes apart, on either side of its array.
+                count = cuts_at(vias, cut, start, end)
                 if count is None:
                     stop(f"{path} line {number}: no {name} via on {cut} at {where}")
                 share = 100.0 * milliamperes / (limits[cut] * count)

@@ -7,44 +7,48 @@ eigenvector by six steps of power iteration and stores it as four complex 16-bit
 the downlink precoder reads by slot. The block is hardened flat in IHP SG13G2 at 140 MHz as the
 level `bfw`, with 14 SRAM macros.
 
-![Routed layout of the first pass](runs/img/final.png)
+![Routed layout after the timing ECO](runs/img/final.png)
 
 ## Status
 
-Not signed off. The layout figures below come from the first routed pass, made by the flow of
-commit `cc7d520` from the RTL of `2069e65`, and judged by the first whole run of the `signoff`
-command (`runs/signoff_1.rst`). The bench figures come from the RTL at `d80b1a4`, which also holds
-the setup fixes of `runs/timing_1.rst`. That RTL has not been routed yet, so the layout figures
-are older than the RTL. Every open item stands
-in `signoff/pending` with its figure.
+Not signed off. The RTL is frozen at commit `d80b1a4`: 56,786 cells and 790,505 um2 of standard
+cells at synthesis, in a die of 2,652.96 x 2,056.32 um (core 2,612.64 x 2,010.96 um, 1.3:1), where
+the routed layout comes to 46.4% utilization. From then on an RTL change needs a reason from a
+report, a review or a failing test.
+
+The layout figures come from the flow of commit `dbff99c`: the second routed pass
+(`runs/route_2.rst`), judged whole by the `signoff` command before the timing ECO
+(`runs/signoff_3.rst`), and the layout after its third ECO round (`runs/eco_1.rst`), judged whole
+again (`runs/signoff_4.rst`). That ECO round met the shift mode and brought setup and hold within
+0.08 ns, but left the clock trunk open, so its slack figures do not stand for a whole trunk. The
+committed flow takes the trunk's double-width rule off before the ECO routes, and that layout has
+not been judged yet. Every open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup slack, slow corner, every mode | 0 ns or more | -1.313 ns (963 endpoints) | `runs/signoff_1.rst` | open |
-| Hold slack, every corner and mode | 0 ns or more | -0.080 ns (func, fast), -0.100 ns (shift) | `runs/signoff_1.rst` | open |
-| Slew, capacitance, fanout | Liberty's and 8 | 692 slew pins, 86 capacitance pins, one fanout of 32 | `runs/signoff_1.rst` | open |
+| Setup slack, slow corner, every mode | 0 ns or more | -0.603 ns before the ECO; -0.077 ns (2 endpoints) after it, on an open trunk | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
+| Hold slack, every corner and mode | 0 ns or more | -0.094 ns before the ECO; -0.010 ns (2 endpoints) after it; shift met after it | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
+| Slew, capacitance, fanout | Liberty's and 8 | after the ECO: 20 slew pins at slow, 29 at fast, 24 capacitance pins; fanout met | `runs/signoff_4.rst` | open |
+| LVS, routing opens | clean | clean before the ECO; 3 clock trunk nets open after it | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
+| Antenna | no violation | clean before the ECO; 2 nets after it (ratio 360.7 and 235.3, limit 200) | `runs/signoff_4.rst` | open |
+| DRC | no marker | 0 before the ECO; 9 after it, all on the open clock trunk | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
 | Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | bench `workload` | met |
 | Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | bench `workload` | met |
 | Iterate phase for 256 slots | 16,000 cycles or fewer | 15,551 cycles | unit test `tb_pi_engine` | met |
-| clk_core skew over every sink | 0.6 ns or less | 0.661 ns | `runs/route_1.rst` | open |
-| clk_core insertion delay | 3.0 ns or less | 2.49 ns | `runs/route_1.rst` | met |
-| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.203 ns | `runs/route_1.rst` | open |
-| Clock trunk current | under 50% of each wire's and via's DC limit | 9.0% worst (a single Via1 cut) | `runs/signoff_2.rst` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_2.rst` | met |
-| Utilization of the final layout | 48% or less | 49.2% | `runs/route_1.rst` | open |
-| Static IR drop per rail | 1.6% or less at the workload's power | 0.51% at 110.4 mW | `runs/signoff_2.rst` | met |
-| Supply electromigration | under 50% of the DC limit at 1.25 times | 19.7% worst wire, 7.2% worst via | `runs/signoff_2.rst` | met |
-| DRC | no marker | not yet judged (the run stopped during the deck) | `runs/signoff_1.rst` | open |
-| Router markers | none | 0 | `runs/signoff_2.rst` | met |
-| LVS | clean | clean | `runs/signoff_1.rst` | met |
-| Antenna | no violation | none on the second layout (143 nets on the first) | `runs/signoff_2.rst` | met |
-| Synthesized cells | 64,000 or fewer (planned about 32,000) | 51,425 | `runs/size_study.rst` | met, over plan |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | met; 30 of 30 and 16 of 20 | CI | met |
+| clk_core skew over every sink | 0.6 ns or less | 0.527 ns slow, 0.350 typical, 0.238 fast (sign-off tool: 0.502) | `runs/signoff_4.rst` (before the ECO) | met |
+| clk_core insertion delay | 3.0 ns or less | 2.696 ns | `runs/signoff_4.rst` (before the ECO) | met |
+| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.089 ns | `runs/signoff_4.rst` (before the ECO) | met |
+| Utilization of the final layout | 48% or less | 46.4% routed, 46.6% after the ECO | `runs/route_2.rst` | met |
+| Static IR drop per rail | 1.6% or less at the workload's power | passes at 108.7 mW | `runs/signoff_4.rst` | met |
+| Supply electromigration | under 50% of the DC limit at 1.25 times | 21.2% worst wire (Metal1), 7.7% worst via (TopVia2) | `runs/signoff_4.rst` | met |
+| Clock trunk current | under 50% of each wire's and via's DC limit | 8.6% worst (a single Via1 cut), before the ECO | `runs/signoff_4.rst` | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_4.rst` | met |
+| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass | `runs/signoff_4.rst` | met |
+| Synthesized cells | 64,000 or fewer (planned about 32,000) | 56,786 | `runs/route_2.rst` | met, over plan |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5% and 98.9%; 30 of 30 and 16 of 20 | `runs/signoff_3.rst` | met |
 
-The project's own scan, four-state and BIST simulations and the clock-tree script have run on the
-placed design only. The cell count is
-60% over the planned 32,000, mostly in the exact 16x16 multipliers of the array and the loader and
-banks of the power-iteration engine (`runs/size_study.rst`).
+The cell count is 77% over the planned 32,000, mostly in the exact 16x16 multipliers of the array
+and the loader and banks of the power-iteration engine (`runs/size_study.rst`).
 
 ## Using the repository
 
@@ -54,7 +58,8 @@ banks of the power-iteration engine (`runs/size_study.rst`).
 | `make place` | Synthesis, floorplan, macros, pins, scan replacement, power grid and placement into `build/flow/`. |
 | `make bench` | Every testbench run on the RTL with Verilator (`LANES=3` for the three-lane build). |
 | `make test-bist-fault` | BIST on macro models with a fault in each of the 14 macros. |
-| `make signoff` | The whole flow to GDS, then the whole `signoff` run and the project's own scripts. Hours. |
+| `make eco` | The routed layout, the sign-off tool's parasitics of it, and the timing ECO into `build/flow/eco/`, the delivered layout. |
+| `make signoff` | The whole flow to the ECO's GDS, then the whole `signoff` run and the project's own scripts. Hours. |
 | `make checks` | The project's own scripts on the final layout (`doc/signoff_scripts.rst`). |
 | `make unit` | The unit testbenches. |
 
