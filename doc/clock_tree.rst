@@ -151,9 +151,10 @@ over the slew limit, or macro inputs slower than 0.30 ns, are sized up in two pa
 their routes. Setup is then repaired by sizing and pin swaps, and hold with ``scan_en`` free, so
 that the scan paths are repaired too. Cells that the repair did not touch are
 locked while the new and resized cells are legalized, the wires of every net on a changed cell are
-destroyed, and those nets are routed again incrementally. The ECO first takes the double-width rule
-off the clock trunk, because the incremental route rerouted the three trunk nets with the rule and
-left each in two pieces, with no marker from the router. The trunk nets stay under 0.2 pF, far
+destroyed, and those nets are routed again incrementally. Note that the incremental route also
+reroutes the clock trunk, and has left two or three trunk nets in pieces with no marker from the
+router, so the sign-off run's opens check must be read after every ECO. The ECO takes the trunk's
+double-width rule off first, which did not stop the opens. The trunk nets stay under 0.2 pF, far
 under the 1.0 pF that one cut carries. Antenna repair and detailed routing are
 repeated, up to six rounds, if the new wires break the rule, and the rows are filled again. The result is written to
 ``build/flow/eco/10_drt.odb``, where the final stage and the GDS stream then run as they do for the

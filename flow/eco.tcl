@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 }
 
 # Take the double-width rule off the clock trunk, whose nets stay far under the 1.0 pF that one
-# cut carries. The incremental route rerouted them and left each of the three in two pieces with
-# the rule, though it reported no marker.
+# cut carries. The incremental route reroutes the trunk and can leave it in pieces without a
+# marker, with the rule or without it, so the sign-off run's opens check must be read after an ECO.
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         puts "eco: [$net getName] routed with the default rule"

@@ -2,8 +2,9 @@ Timing ECO on the second routed layout
 ======================================
 
 The routed database of :doc:`route_2` was repaired in place by ``make eco`` (``flow/eco.tcl``,
-8 threads), which writes ``build/flow/eco/``. Three rounds were run, each from the same routed
-database, and the third is the delivered layout.
+8 threads), which writes ``build/flow/eco/``. Four rounds were run, each from the same routed
+database. The third was judged by a whole sign-off run, and the fourth, from the committed flow,
+is the delivered layout.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,21 @@ The 21 drivers left are hold delay cells (``sg13g2_dlygate4sd3_1``) and ``buf_16
 no stronger size. Round 3 repairs hold with ``scan_en`` free, since the functional constraints hold
 it low and the one shift-mode hold miss of :doc:`signoff_3` was a scan path. Three antenna rounds
 left 2 nets over the ratio: the write data ``u_cov_store.g_bank[10].b_din[25]`` at a scan input, and one buffer net (``net26930``).
+
+The whole run on round 3 (:doc:`signoff_4`) found the three clock trunk nets open. They were the
+only nets with the double-width rule, so round 4 took the rule off before routing and allowed up to
+six antenna rounds. A partial run on round 4
+(``signoff run --only routing,antenna,parasitics --out build/signoff/eco6``) found the antenna
+rule met, but ``clk_core`` and ``delaynet_29_clk_core`` still open:
+
+.. code-block:: text
+
+   fail opens: 2 of 71696 signal nets open: clk_core (clkbuf_regs_0_clk_core/A on Metal1 at 1367.330 1044.965 um
+        does not reach port clk_core), delaynet_29_clk_core (delaybuf_30_clk_core/A on Metal1 at 1349.090 1449.835 um
+        does not reach delaybuf_29_clk_core/X)
+   fail rules/Min_Area/Metal2: 6, clk_core at 1299.360 1410.780 um and 5 more
+
+None of the ECO's changes is on these nets, and their wires (1,122 um for ``clk_core``, against
+1,208 um before the ECO) show that the incremental route rerouted them. The rule was therefore
+not the cause, and the cause is not found. Slack, electrical limits, LVS and DRC were not judged
+on round 4.

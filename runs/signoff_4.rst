@@ -49,8 +49,8 @@ sign-off run's parasitics of :doc:`signoff_3`:
 
 The ECO now takes the double-width rule off the trunk before it routes, since the trunk nets
 carry 0.17 pF at most, far under the 1.0 pF that one cut allows, and runs up to six antenna rounds.
-A fourth ECO round with those changes was started from the same routed database when this record
-was written.
+A fourth ECO round with those changes cleared the antenna rule but left two of the trunk nets open
+(:doc:`eco_1`). The layout picture ``runs/img/final.png`` is of the third round.
 
 The project's scan shift, four-state and BIST simulations pass on this layout's netlist, and the
 TopMetal2 spacing check finds no pair. Supply electromigration, on this run's grid currents at 1.25

@@ -20,17 +20,19 @@ The layout figures come from the flow of commit `dbff99c`: the second routed pas
 (`runs/route_2.rst`), judged whole by the `signoff` command before the timing ECO
 (`runs/signoff_3.rst`), and the layout after its third ECO round (`runs/eco_1.rst`), judged whole
 again (`runs/signoff_4.rst`). That ECO round met the shift mode and brought setup and hold within
-0.08 ns, but left the clock trunk open, so its slack figures do not stand for a whole trunk. The
-committed flow takes the trunk's double-width rule off before the ECO routes, and that layout has
-not been judged yet. Every open item stands in `signoff/pending` with its figure.
+0.08 ns, but its incremental route left the clock trunk open, so its slack figures do not stand for
+a whole trunk. The committed flow (a fourth round, which takes the trunk's double-width rule off
+and runs up to six antenna rounds) clears the antenna rule but still leaves two trunk nets open,
+and its slack, LVS and DRC have not been judged. Every open item stands in `signoff/pending` with
+its figure.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Setup slack, slow corner, every mode | 0 ns or more | -0.603 ns before the ECO; -0.077 ns (2 endpoints) after it, on an open trunk | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
 | Hold slack, every corner and mode | 0 ns or more | -0.094 ns before the ECO; -0.010 ns (2 endpoints) after it; shift met after it | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
 | Slew, capacitance, fanout | Liberty's and 8 | after the ECO: 20 slew pins at slow, 29 at fast, 24 capacitance pins; fanout met | `runs/signoff_4.rst` | open |
-| LVS, routing opens | clean | clean before the ECO; 3 clock trunk nets open after it | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
-| Antenna | no violation | clean before the ECO; 2 nets after it (ratio 360.7 and 235.3, limit 200) | `runs/signoff_4.rst` | open |
+| LVS, routing opens | clean | clean before the ECO; 3 clock trunk nets open after the third round, 2 after the fourth | `runs/signoff_3.rst`, `runs/signoff_4.rst`, `runs/eco_1.rst` | open |
+| Antenna | no violation | clean before the ECO; 2 nets after the third round (ratio 360.7 and 235.3, limit 200); clean after the fourth | `runs/signoff_4.rst`, `runs/eco_1.rst` | met on the committed flow's layout |
 | DRC | no marker | 0 before the ECO; 9 after it, all on the open clock trunk | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
 | Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | bench `workload` | met |
 | Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | bench `workload` | met |
