@@ -88,3 +88,12 @@ select of the multiply-accumulate array, and the accumulator's clip flag.
 
 The figures above are the flow's own, on the platform's extraction rules. The sign-off run's
 figures on this layout are in :doc:`signoff_3`.
+
+RTL freeze
+----------
+
+The RTL of this pass is frozen at commit ``d80b1a4``: 56,786 cells and 790,505 um2 of standard
+cells at synthesis. The outline that keeps the final layout at or below 48% is the one of this
+pass, a die of 2,652.96 x 2,056.32 um with a core of 2,612.64 x 2,010.96 um (1.3:1), where the
+routed layout comes to 46.4%. From here an RTL change needs a reason from a report, a review or a
+failing test.
