@@ -54,8 +54,9 @@ module cov_store
         logic [31:0] a_dout;
         logic [31:0] b_dout;
 
-        // register the requests
-        always_ff @(posedge clk or negedge rst_n) begin
+        // Register the requests at the macro. Keep is set because synthesis would merge equal
+        // registers of different macros, and one flop would then drive pins across the die.
+        (* keep *) always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 a_men <= 1'b0;
                 b_men <= 1'b0;
@@ -65,7 +66,7 @@ module cov_store
             end
         end
 
-        always_ff @(posedge clk) begin
+        (* keep *) always_ff @(posedge clk) begin
             a_addr <= loader_select ? ld_rd_addr : acc_rd_addr[GROUP];
             b_addr <= acc_wr_addr[GROUP];
             b_din <= acc_wr_data[GROUP][32 * PART +: 32];

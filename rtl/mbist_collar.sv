@@ -56,8 +56,9 @@ module mbist_collar
     // A single-port macro repeats port A in the port B passes
     assign port_b = TWO_PORT && op.port;
 
-    // Register the operation at the macro
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Register the operation at the macro. Keep is set on every register of the collar because
+    // synthesis would merge those of all 14 collars into one set that drives macros across the die.
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_q <= 1'b0;
             a_men_q <= 1'b0;
@@ -81,7 +82,7 @@ module mbist_collar
         end
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
         addr_q <= op.addr;
         pattern_q <= op.pattern;
         port_q <= port_b;
@@ -106,7 +107,7 @@ module mbist_collar
     end
 
     // Follow a read to the capture register
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_d1 <= 1'b0;
             check_d2 <= 1'b0;
@@ -116,7 +117,7 @@ module mbist_collar
         end
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
         port_d1 <= port_q;
         port_d2 <= port_d1;
         expect_d1 <= pattern_q;
@@ -133,7 +134,7 @@ module mbist_collar
     assign dout = port_d2 ? b_dout : a_dout;
     assign mismatch = check_d2 && (dout != expected);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fail_q <= 1'b0;
         end else if (clear_q) begin

@@ -57,8 +57,9 @@ module wgt_store
         logic [7:0]  unused_b_addr;
         logic [63:0] unused_b_din;
 
-        // register the write or read
-        always_ff @(posedge clk or negedge rst_n) begin
+        // Register the write or read at the macro. Keep is set because synthesis would merge
+        // equal registers of both macros.
+        (* keep *) always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 men <= 1'b0;
                 wen <= 1'b0;
@@ -70,7 +71,7 @@ module wgt_store
             end
         end
 
-        always_ff @(posedge clk) begin
+        (* keep *) always_ff @(posedge clk) begin
             addr <= wr_en ? wr_addr : wgt_rd_slot;
             din <= wr_data[64 * i +: 64];
         end
