@@ -21,6 +21,28 @@ proc feeds_one_flop {inst} {
     return [expr {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]}]
 }
 
+# Trace a flop's functional clock back through gates, buffers and the test clock mux to its port
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[[$driver getInst] getMaster] getName]
+        switch -glob $master {
+            sg13g2_*lgcp* {set pin CLK}
+            sg13g2_mux2* {set pin A0}
+            sg13g2_buf* - sg13g2_inv* {set pin A}
+            default {return ""}
+        }
+        set net [[[$driver getInst] findITerm $pin] getNet]
+    }
+    return ""
+}
+
 # Collect the scan flops with their places
 set flops {}
 foreach inst [$block getInsts] {
@@ -47,12 +69,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set up [lsort -integer -increasing -index 2 [lrange $stripe $half end]]
     set members [concat $down $up]
 
-    # End no chain on a possible synchronizer stage, by swapping the last flop with the nearest one that is not
+    # End every chain on a clk_core flop that is no synchronizer stage, so that scan_out is timed
+    # from clk_core in every mode. Swap the last flop with the nearest one that qualifies.
     for {set last [expr {$size - 1}]} {$last >= 0} {incr last -1} {
-        if {![feeds_one_flop [lindex $members $last 0]]} break
+        set inst [lindex $members $last 0]
+        if {![feeds_one_flop $inst] && [clock_port $inst] eq "clk_core"} break
     }
     if {$last < 0} {
-        error "stitch: chain $chain holds only synchronizer flops"
+        error "stitch: chain $chain holds no clk_core flop to end on"
     }
     if {$last != $size - 1} {
         set tail [lindex $members end]
@@ -97,7 +121,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend ties $old
     }
     $output connect $net
-    puts "stitch: chain $chain of [llength [lindex $ordered $chain]] flops ends on [[lindex $ordered $chain end 0] getName]"
+    set last [lindex $ordered $chain end 0]
+    puts "stitch: chain $chain of [llength [lindex $ordered $chain]] flops ends on [$last getName], clocked from [clock_port $last]"
 }
 
 # Remove tie cells left without a load

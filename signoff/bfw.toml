@@ -79,11 +79,3 @@ reason = "test_mode bypasses both reset synchronizers, so scan drives every rese
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]"]
 reason = "APB address bits 1 and 0 are ignored, and no register has write bits 15 to 4"
-
-# The scan chains end wherever placement puts their last flop, here on two APB read data registers
-[[crossing]]
-scheme = "other"
-from = ["apb_prdata*"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "scan_out carries a chain's last flop only in shift mode, where pclk is replaced by clk_core; in func and bist the port has no function"
