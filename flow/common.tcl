@@ -19,7 +19,7 @@ proc load_stage {name} {
     read_corners
     set_dont_use $::env(DONT_USE)
     read_sdc $::env(FLOW_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/layer_rc.tcl
 }
 
 proc save_stage {name} {

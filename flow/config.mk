@@ -23,10 +23,11 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # Synthesis
 ABC_SCRIPT := flow/abc_area.script
 
-# Floorplan
+# Floorplan: the core of RTL freeze, sized then for 48% utilization with growth 1.32 at 1.3:1
 UTILIZATION := 0.48
 GROWTH := 1.32
-ASPECT := 1.3
+CORE_WIDTH := 2612.64
+CORE_HEIGHT := 2010.96
 DIE_MARGIN := 20
 
 # Macros
@@ -49,7 +50,8 @@ POWER_MARGIN := 1.25
 PLACE_DENSITY := 0.60
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
-SETUP_MARGIN := 0.0
+# The calibrated placement estimate reads setup 0.05 ns better than sign-off's extraction
+SETUP_MARGIN := 0.05
 
 # Clock tree
 CTS_ROOT_BUFFER := sg13g2_buf_16
@@ -71,12 +73,19 @@ CTS_SKEW_TARGET := 0.45
 TIE_BAND := 20
 TIE_SPAN := 100
 CTS_SETUP_MARGIN := 0.10
+# Hold at the tree stage: 0.03 ns of margin over the 0.05 ns by which the estimate reads hold better
+CTS_HOLD_MARGIN := 0.08
+# Hold in the ECO, timed on the sign-off tool's own extraction
 HOLD_MARGIN := 0.05
 HOLD_BUFFER_PERCENT := 30
 
 # Global routing
 GRT_ADJUSTMENTS := Metal2 0.25 Metal3 0.1 Metal4 0.1 Metal5 0.05
 GRT_SETUP_MARGIN := 0.05
+# Gate for detailed routing: the estimate's offsets from sign-off (-0.133 ns setup, +0.049 ns hold)
+# with 0.03 ns to spare
+GRT_SETUP_GATE := -0.10
+GRT_HOLD_GATE := 0.08
 
 # Detailed routing
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -87,3 +96,5 @@ DRT_ANTENNA_ROUNDS := 3
 # Macro inputs slower than this get a stronger driver (the kit's limits there are 0.38 to 0.595 ns)
 ECO_MACRO_SLEW := 0.30
 ECO_ANTENNA_ROUNDS := 6
+# 0 runs the incremental route with no repair, to see what the route alone does
+ECO_REPAIR := 1

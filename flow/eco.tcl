@@ -22,20 +22,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Take the double-width rule off the clock trunk, whose nets stay far under the 1.0 pF that one
-# cut carries. The incremental route reroutes the trunk and can leave it in pieces without a
-# marker, with the rule or without it, so the sign-off run's opens check must be read after an ECO.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        puts "eco: [$net getName] routed with the default rule"
-        $net setNonDefaultRule NULL
-    }
-}
-
 # Repair with fill taken out. Unchanged cells are locked around legalization, so that only new
 # and resized cells move.
 remove_fillers
 global_route -start_incremental
+
+# ECO_REPAIR 0 runs the same incremental route with nothing changed, to tell the route's own
+# effects from the repair's
+if {$::env(ECO_REPAIR)} {
 
 # Size up the buffers that drive pins over the slew limit. Most sit across a macro from its pins,
 # so their routes detour around it. repair_design buffered such nets at their Steiner points, which
@@ -105,6 +99,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+}
 
 # Drop the wires of every net on a new, resized or moved cell, and route them again
 set touched {}
@@ -118,6 +113,14 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+# Route the clock trunk afresh as well. Read back from the database, its double-width wires show
+# the detailed router violations that it then mends by partial rerouting, which left trunk nets
+# in pieces without a marker.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set touched [$net getName] $net
     }
 }
 dict for {name net} $touched {

@@ -39,18 +39,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the final utilization, with growth for the tree, repair and hold cells
-set utilization $::env(UTILIZATION)
+# Take the outline fixed at RTL freeze, so that a later RTL change cannot move it
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+set core_area [expr {$width * $height}]
 set growth $::env(GROWTH)
-set aspect $::env(ASPECT)
-set core_area [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $utilization}]
+set start [expr {($cell_area + $scan_area + $macro_area) / $core_area}]
+set expected [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $core_area}]
+puts "floorplan: $cells standard cells of [format %.0f $cell_area] um2, scan adds [format %.0f $scan_area] um2, macros [format %.0f $macro_area] um2"
+puts "floorplan: core [format %.2f $width] x [format %.2f $height] um, utilization [format %.1f [expr {100 * $start}]]% now and [format %.1f [expr {100 * $expected}]]% with $growth times the cells for the tree, repair and hold"
+if {$expected > $::env(UTILIZATION)} {
+    puts "floorplan: WARNING the expected utilization is over the [expr {100 * $::env(UTILIZATION)}]% limit"
+}
 set site_width 0.48
 set row_height 3.78
-set width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
-puts "floorplan: $cells standard cells of [format %.0f $cell_area] um2, scan adds [format %.0f $scan_area] um2, macros [format %.0f $macro_area] um2"
-puts "floorplan: core area (([format %.0f $cell_area] + [format %.0f $scan_area]) x $growth + [format %.0f $macro_area]) / $utilization = [format %.0f $core_area] um2"
-puts "floorplan: core [format %.2f $width] x [format %.2f $height] um at $aspect:1"
 
 # Make room for the architecture's macro floorplan
 set cov_width 702.83

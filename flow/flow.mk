@@ -14,12 +14,12 @@ CLOCK_PERIOD_PS := 7142
 
 export RUN_DIR TOP LANES THREADS SOURCES CLOCK_PERIOD_PS DONT_USE ABC_SCRIPT
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
-export UTILIZATION GROWTH ASPECT DIE_MARGIN PIN_CHANNEL BAND_HEIGHT MACRO_HALO
+export UTILIZATION GROWTH CORE_WIDTH CORE_HEIGHT DIE_MARGIN PIN_CHANNEL BAND_HEIGHT MACRO_HALO
 export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL SCAN_CHAINS PEAK_POWER_MW POWER_MARGIN
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
-export TIE_BAND TIE_SPAN CTS_DELAY_BUFFER CTS_GATE_TOLERANCE CTS_MACRO_LEAD CTS_FEED_REACH CTS_SKEW_TARGET CTS_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
-export GRT_ADJUSTMENTS GRT_SETUP_MARGIN FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUNDS
+export TIE_BAND TIE_SPAN CTS_DELAY_BUFFER CTS_GATE_TOLERANCE CTS_MACRO_LEAD CTS_FEED_REACH CTS_SKEW_TARGET CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export GRT_ADJUSTMENTS GRT_SETUP_MARGIN GRT_SETUP_GATE GRT_HOLD_GATE FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUNDS
 
 FLOW_SDC := constraints/bfw_func.sdc
 SHIFT_SDC := constraints/bfw_shift.sdc
@@ -67,7 +67,7 @@ $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.key
 
 # 2 floorplan
 $(RUN_DIR)/2_floorplan.key: $(RUN_DIR)/1_synth.v FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/floorplan.tcl $(SDC_FILES),$(UTILIZATION) $(GROWTH) $(ASPECT) $(DIE_MARGIN) $(PIN_CHANNEL) $(BAND_HEIGHT))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/floorplan.tcl $(SDC_FILES),$(UTILIZATION) $(GROWTH) $(CORE_WIDTH) $(CORE_HEIGHT) $(DIE_MARGIN) $(PIN_CHANNEL) $(BAND_HEIGHT))
 
 # 3 macros
 $(RUN_DIR)/3_macros.key: $(RUN_DIR)/2_floorplan.odb FORCE
@@ -79,29 +79,29 @@ $(RUN_DIR)/4_pins.key: $(RUN_DIR)/3_macros.odb FORCE
 
 # 5 scan replacement
 $(RUN_DIR)/5_scan.key: $(RUN_DIR)/4_pins.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/scan.tcl,$(SCAN_CHAINS))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/scan.tcl,$(SCAN_CHAINS))
 
 # 6 power grid
 $(RUN_DIR)/6_pdn.key: $(RUN_DIR)/5_scan.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/pdn.tcl,$(PEAK_POWER_MW) $(POWER_MARGIN))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/pdn.tcl,$(PEAK_POWER_MW) $(POWER_MARGIN))
 
 # 7 placement
 $(RUN_DIR)/7_place.key: $(RUN_DIR)/6_pdn.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/place.tcl flow/stitch.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/place.tcl flow/stitch.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS))
 
 # 8 to 11 clock tree, routing and final views
 $(RUN_DIR)/8_cts.key: $(RUN_DIR)/7_place.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(TIE_BAND) $(TIE_SPAN) $(CTS_DELAY_BUFFER) $(CTS_GATE_TOLERANCE) $(CTS_MACRO_LEAD) $(CTS_FEED_REACH) $(CTS_SKEW_TARGET))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(TIE_BAND) $(TIE_SPAN) $(CTS_DELAY_BUFFER) $(CTS_GATE_TOLERANCE) $(CTS_MACRO_LEAD) $(CTS_FEED_REACH) $(CTS_SKEW_TARGET))
 $(RUN_DIR)/8_repair.key: $(RUN_DIR)/8_cts.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/repair.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/repair.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(RUN_DIR)/8_shift.key: $(RUN_DIR)/8_repair.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/shift.tcl $(SDC_FILES),$(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/shift.tcl $(SDC_FILES),$(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(RUN_DIR)/9_grt.key: $(RUN_DIR)/8_shift.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/grt.tcl flow/clock_report.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/grt.tcl flow/clock_report.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_GATE) $(GRT_HOLD_GATE) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(RUN_DIR)/10_drt.key: $(RUN_DIR)/9_grt.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/drt.tcl,$(FILL_CELLS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/drt.tcl,$(FILL_CELLS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
 $(RUN_DIR)/11_final.key: $(RUN_DIR)/10_drt.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/final.tcl flow/clock_report.tcl,)
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/final.tcl flow/clock_report.tcl,)
 
 # 12 timing ECO on the routed database, timed on the sign-off tool's extraction of each corner,
 # since the flow's own extraction read setup 0.4 ns better at the slow corner. Its routed database
@@ -112,16 +112,16 @@ ECO_SPEF_FAST ?= $(ROUTE_PARASITICS)/fast_1p32V_m40C.spef
 $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(RUN_DIR)/11_final.gds
 	$(SIGNOFF) run signoff/bfw.toml -D layout=$(RUN_DIR) --only parasitics --out $(BUILD)/signoff/route > $(BUILD)/signoff/route.log 2>&1; \
 	tail -n 3 $(BUILD)/signoff/route.log; test -f $(ECO_SPEF_SLOW) -a -f $(ECO_SPEF_FAST)
-export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MACRO_SLEW ECO_ANTENNA_ROUNDS
+export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MACRO_SLEW ECO_ANTENNA_ROUNDS ECO_REPAIR
 $(ECO_DIR)/10_drt.key: $(RUN_DIR)/11_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
-	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(ECO_ANTENNA_ROUNDS) $(ECO_MACRO_SLEW))
+	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/layer_rc.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(ECO_ANTENNA_ROUNDS) $(ECO_MACRO_SLEW) $(ECO_REPAIR))
 $(ECO_DIR)/10_drt.odb: $(ECO_DIR)/10_drt.key
 	@start=$$(date +%s); \
 	$(OR_RUN) -log $(ECO_DIR)/12_eco.log flow/eco.tcl; status=$$?; \
 	echo "eco: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0 -a -f $@
 $(ECO_DIR)/11_final.key: $(ECO_DIR)/10_drt.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/final.tcl flow/clock_report.tcl,)
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/final.tcl flow/clock_report.tcl,)
 $(ECO_DIR)/11_final.odb: $(ECO_DIR)/11_final.key
 	@start=$$(date +%s); \
 	RUN_DIR=$(ECO_DIR) $(OR_RUN) -log $(ECO_DIR)/11_final.log flow/final.tcl; status=$$?; \
@@ -185,24 +185,14 @@ $(IMAGE_DIR)/final.png: $(FINAL_DIR)/11_final.odb flow/image.py
 	@mkdir -p $(IMAGE_DIR)
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(FINAL_DIR)/11_final.def -rd png_file=$@
 
-# Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and one Liberty view a corner
-VIEW_DIR := $(BUILD)/views
-TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-.PHONY: views
-views: $(FINAL_DIR)/11_final.gds
-	@mkdir -p $(VIEW_DIR)
-	RUN_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/slow.log flow/views.tcl
-	RUN_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=typ VIEW_LIBS="$(TYP_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/typ.log flow/views.tcl
-	RUN_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(OR_RUN) -log $(VIEW_DIR)/fast.log flow/views.tcl
-	@ls $(VIEW_DIR)
+include flow/views.mk
 
 # Sign-off from a clean checkout: the whole flow to GDS, the pictures, the sign-off tool, then the
 # floorplan targets and the project's own checks, which read the tool's parasitics. Each step runs
 # whatever the one before gave, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/bfw
 .PHONY: signoff
-signoff: $(FINAL_DIR)/11_final.gds images
+signoff: $(FINAL_DIR)/11_final.gds images views
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/*.status
 	@echo "signoff: signoff run signoff/bfw.toml, log in $(BUILD)/signoff/bfw.log"; \

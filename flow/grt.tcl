@@ -49,4 +49,14 @@ report_design_area
 puts "grt: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, total [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
 puts "grt: worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns, total [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
 
+# Judge the routes against the gate for detailed routing. The calibrated global-route estimate reads
+# setup 0.133 ns worse and hold 0.049 ns better than the sign-off extraction of the routed layout.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+unset_case_analysis [get_ports scan_en]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports scan_en]
+set met [expr {$setup >= $::env(GRT_SETUP_GATE) && $hold >= $::env(GRT_HOLD_GATE)}]
+puts [format "grt: gate for detailed routing %s: setup %.3f ns against %.3f, hold with scan_en free %.3f ns against %.3f" \
+    [expr {$met ? "met" : "missed"}] $setup $::env(GRT_SETUP_GATE) $hold $::env(GRT_HOLD_GATE)]
+
 save_stage 9_grt

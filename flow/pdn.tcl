@@ -21,7 +21,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps, ring in the die margin
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {8.0 6.0} -spacings {5.0 5.0} -core_offsets {1.0 1.0}
+# The TopMetal1 sides are 7 um wide so that both lines, their spacing and offset (20 um) stay inside
+# the 20.16 um margin east and west
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {7.0 6.0} -spacings {5.0 5.0} -core_offsets {1.0 1.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 50.0 -offset 12.5 -spacing 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 100.0 -offset 25.0 -spacing 45.0 -extend_to_core_ring

@@ -14,8 +14,13 @@ repair_design -slew_margin 20 -cap_margin 20
 # Leave rebuffering out. With it the repair strung 50 buffers on one side path here and ended
 # 0.6 ns worse than sizing and swaps alone.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN) \
+
+# Repair hold with scan_en free, so that the scan capture and shift paths on the clk_core tree are
+# held too. The functional mode holds it low, which would leave them to the routed ECO.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair slew and load again behind the hold buffers, which drove macro inputs at 2 ns of slew
 repair_design -slew_margin 20 -cap_margin 20

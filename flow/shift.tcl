@@ -11,7 +11,7 @@ report_worst_slack -min -digits 3
 # Repair hold in the shift mode, where both domains run on clk_core and the pclk branch behind
 # its clock mux lags the core tree. Shift setup has 50 ns, and the buffers land on the scan and
 # crossing paths, which the functional mode does not time between registers.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 repair_design
 detailed_placement
 check_placement -verbose

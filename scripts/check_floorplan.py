@@ -29,7 +29,7 @@ with open(args.config) as config:
         if found:
             settings[found.group(1)] = found.group(2)
 expected = {
-    "UTILIZATION": "0.48", "ASPECT": "1.3", "DIE_MARGIN": "20", "PIN_CHANNEL": "80", "BAND_HEIGHT": "300",
+    "UTILIZATION": "0.48", "CORE_WIDTH": "2612.64", "CORE_HEIGHT": "2010.96", "DIE_MARGIN": "20", "PIN_CHANNEL": "80", "BAND_HEIGHT": "300",
     "SCAN_CHAINS": "8", "MAX_ROUTING_LAYER": "Metal5", "PIN_LAYER_VERTICAL": "Metal2", "PIN_LAYER_HORIZONTAL": "Metal3",
 }
 wrong = [f"{key}={settings.get(key)}" for key, value in expected.items() if settings.get(key) != value]
@@ -52,8 +52,10 @@ def um(value):
 width = core.xMax() - core.xMin()
 height = core.yMax() - core.yMin()
 margins = [core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(), die.yMax() - core.yMax()]
-judge("outline", abs(width / height - 1.3) < 0.02 and all(20 * to_dbu <= m < 25 * to_dbu for m in margins),
-      f"core {um(width):.2f} x {um(height):.2f} um, ratio {width / height:.3f}, die margins "
+die_area = um(die.xMax() - die.xMin()) * um(die.yMax() - die.yMin())
+judge("outline", abs(width / height - 1.3) < 0.02 and all(20 * to_dbu <= m < 25 * to_dbu for m in margins)
+      and abs(um(width) - 2612.64) < 0.01 and abs(um(height) - 2010.96) < 0.01 and die_area <= 5455400,
+      f"core {um(width):.2f} x {um(height):.2f} um, ratio {width / height:.3f}, die {die_area:.0f} um2, margins "
       + " ".join(f"{um(m):.2f}" for m in margins))
 
 # Utilization, cells and macros over the core without fill

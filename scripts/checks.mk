@@ -134,10 +134,17 @@ check-clock-trunk:
 	tail -n 1 $(CHECK_DIR)/clock_trunk.log | grep -q 'check_clock_trunk: PASS$$' && exit $$status; \
 	echo "check_clock_trunk: FAIL, see $(CHECK_DIR)/clock_trunk.log"; exit 1
 
-check-clock-trunk-bad:
+check-clock-trunk-bad: check-clock-trunk-narrow-bad
 	@mkdir -p $(CHECK_DIR)/bad
 	@$(CHECK_PY) tests/cases/checks/damage_layout.py $(CHECK_ODB) $(CHECK_DIR)/bad/trunk.odb --fault trunk 2>&1 | grep '^damage'
 	$(call expect_fail,check-clock-trunk-bad,$(CHECK_PY) scripts/check_clock_trunk.py $(CHECK_DIR)/bad/trunk.odb $(CHECK_TRUNK_ARGS),Via2 +1 cuts +FAIL)
+
+# Trunk at default width, run by check-clock-trunk-bad
+.PHONY: check-clock-trunk-narrow-bad
+check-clock-trunk-narrow-bad:
+	@mkdir -p $(CHECK_DIR)/bad; rm -f $(CHECK_DIR)/bad/narrow_trunk.odb
+	@$(CHECK_PY) tests/cases/checks/damage_layout.py $(CHECK_ODB) $(CHECK_DIR)/bad/narrow_trunk.odb --fault narrow_trunk 2>&1 | grep '^damage'
+	$(call expect_fail,check-clock-trunk-narrow-bad,$(CHECK_PY) scripts/check_clock_trunk.py $(CHECK_DIR)/bad/narrow_trunk.odb $(CHECK_TRUNK_ARGS),narrow clk_core Metal[2-5] 0.20 um .* FAIL)
 
 # 4 TopMetal2 wide-line spacing on the layout
 check-topmetal2:

@@ -100,3 +100,8 @@ max = 22400
 [[goal]]
 figure = "bench_vector_interval_cycles"
 max = 5.0
+
+# outline at 48% utilization, fixed at RTL freeze: die 2,652.96 x 2,056.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 5455400
