@@ -60,12 +60,14 @@ The checks
      - 48%. Skew 0.6 ns, insertion delay 3.0 ns, lead 0.2 ns.
    * - ``check-supply-em``
      - Current of every ``VDD`` and ``VSS`` wire segment and via of the sign-off run's grid solution at
-       1.25 times the workload's current, as a share of the technology LEF's ``DCCURRENTDENSITY``.
-     - Under 50% on every segment.
+       1.25 times the workload's current, as a share of the technology LEF's ``DCCURRENTDENSITY``,
+       with the worst segment of each layer. The current that each supply tap (block pin) feeds.
+     - Under 50% on every segment. Every tap carries current.
    * - ``check-clock-trunk``
      - C x V x f at 1.32 V and 140 MHz of each clock trunk net, against the narrowest wire and the
-       fewest cuts that the net uses on each layer.
-     - Under 50% of the DC limit.
+       fewest cuts that the net uses on each layer. The width of every trunk wire against its layer's
+       ``WIDTH`` in the technology LEF. Whether each trunk net is in one piece.
+     - Under 50% of the DC limit. Every wire at least twice the default width, pin access excepted.
    * - ``check-topmetal2``
      - Space between TopMetal2 lines where one is wider than 5 um and they run side by side for over
        50 um, on the final GDS, straps and rings included.
@@ -118,6 +120,11 @@ Segments that lie only inside a cell's or macro's own supply pins are counted an
 A segment that lies on no supply shape and inside no instance fails the check, since it cannot be
 judged.
 
+The script prints the worst segment of each layer as a table, and the current of each tap. A tap's
+current is the sum over the segments that leave the tap's own layer inside its block pin, and the
+taps of a rail add up to the rail's whole current. A tap that carries no current fails the check,
+because it shows that the solver was fed somewhere other than the block's pins.
+
 At ``CHECK_STAGE=place`` the currents come from ``scripts/grid_currents.tcl`` instead, which shares
 ``PEAK_POWER_MW`` out over the instances by area and solves the grid from its taps. This is an
 estimate for sizing the grid and never a sign-off figure.
@@ -130,6 +137,16 @@ nets that the routing stage gives the double-width rule. The capacitance of each
 fast corner's pin loads (1.32 V) and the slow corner's wire capacitance, the largest of both. The
 whole current C x V x f is charged to every wire and via of the net, which is safe because the
 current falls along the net. An unrouted trunk net fails, since its wires and vias cannot be judged.
+An open trunk net fails as well, because the extractor sees only one of its pieces and its current
+would read too low. The script joins the net's wires, vias and pins where they touch on a common
+layer and counts the pieces that hold a pin.
+
+Every trunk wire must be at least twice its layer's ``WIDTH`` in the technology LEF (0.40 um on
+Metal2 to Metal5). The router reaches a cell pin at the default width, so a narrow wire passes as pin
+access where it enters a cell of its own net on the pin's layer or the one above, and runs no more
+than 1 um (``--access``) outside that cell and the net's wide wires. The script prints up to ten
+narrow wires of each net and layer with their corners and width, and the count of the rest. Vias
+are judged on their cuts by the current check and not on their width.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
@@ -177,6 +194,10 @@ Planted faults
      - A thousand register clock pins moved onto ``clk_core``, which is routed as one Metal2 wire
        with a single Via2 cut
      - ``Via2 1 cuts FAIL``
+   * - ``check-clock-trunk``
+     - The trunk nets' wires encoded again along the same points without their double-width rule
+       (``check-clock-trunk-narrow-bad``, run by ``check-clock-trunk-bad``)
+     - ``narrow clk_core Metal2 0.20 um ... FAIL``
    * - ``check-topmetal2``
      - ``tests/cases/checks/topmetal2_close.def``: a 6 um line 4 um from a 2 um line over 300 um,
        beside two pairs that keep the rule

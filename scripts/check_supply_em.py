@@ -152,9 +152,21 @@ def cuts_at(vias, cut, start, end):
     return max(found) if found else None
 
 
+def taps_of(net):
+    """The block pins of a supply net, which are its taps and the solver's sources."""
+    boxes = []
+    for port in net.getBTerms():
+        for pin in port.getBPins():
+            boxes += [(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                      for box in pin.getBoxes()]
+    return boxes
+
+
 failures = 0
 worst = {"wire": (0.0, ""), "via": (0.0, "")}
 layer_worst = {}
+layer_counts = defaultdict(int)
+tap_currents = {}
 for name in args.nets.split():
     net = block.findNet(name)
     if net is None:
@@ -163,6 +175,11 @@ for name in args.nets.split():
     if not path.exists():
         stop(f"no currents {path}")
     wires, vias = index(net)
+    taps = taps_of(net)
+    if not taps:
+        stop(f"{name} has no block pin to feed it")
+    currents = [0.0] * len(taps)
+    tap_currents[name] = (taps, currents)
 
     # Judge each segment of the solver's grid at the derated current
     counts = defaultdict(int)
@@ -188,6 +205,13 @@ for name in args.nets.split():
             milliamperes = 1e3 * amperes * args.margin
             where = f"{name} ({start[0] / dbu:.2f}, {start[1] / dbu:.2f})"
 
+            # Add a segment that leaves a tap's own layer inside its pin to that tap's current. Another
+            # layer under the pin can carry current through the pin's area, which would count twice.
+            for i, (tap_layer, tap) in enumerate(taps):
+                feeds = (layers[0] == tap_layer and inside(start, tap), layers[1] == tap_layer and inside(end, tap))
+                if feeds[0] != feeds[1]:
+                    currents[i] += milliamperes
+
             if layers[0] == layers[1]:
                 layer = layers[0]
                 if layer not in limits:
@@ -212,6 +236,7 @@ for name in args.nets.split():
                 share = 100.0 * milliamperes / (limits[cut] * count)
                 kind, detail, part = "via", f"{cut} of {count} cuts at {where}", cut
             counts[kind] += 1
+            layer_counts[part] += 1
             if share > worst[kind][0]:
                 worst[kind] = (share, f"{milliamperes:.3f} mA in {detail}")
             if share > layer_worst.get(part, (0.0, ""))[0]:
@@ -223,11 +248,28 @@ for name in args.nets.split():
     if not counts["wire"] or not counts["via"]:
         stop(f"{path} gives no wire or no via of {name}")
 
+# Report the current of each tap
+print(f"check_supply_em: taps at {args.margin:g} times the current")
+print(f"check_supply_em:   {'net':4s} {'x (um)':>9s} {'y (um)':>9s} {'mA':>8s} {'share':>6s}")
+for name, (taps, currents) in tap_currents.items():
+    rail = sum(currents)
+    for (tap_layer, tap), total in zip(taps, currents):
+        x = (tap[0] + tap[2]) / 2 / dbu
+        y = (tap[1] + tap[3]) / 2 / dbu
+        print(f"check_supply_em:   {name:4s} {x:9.2f} {y:9.2f} {total:8.3f} {100 * total / rail:5.1f}%")
+        if total == 0.0:
+            print(f"check_supply_em: no current leaves the {name} tap at ({x:.2f}, {y:.2f}), so the solver's sources "
+                  f"are not the block's pins")
+            failures += 1
+    print(f"check_supply_em:   {name:4s} {'all':>9s} {'':9s} {rail:8.3f}")
+
 # Report the worst segment of each layer, then the worst wire and via
+print(f"check_supply_em: worst segment of each layer at {args.margin:g} times the current")
+print(f"check_supply_em:   {'layer':9s} {'':4s} {'segments':>8s} {'share':>6s}  worst segment")
 for part in sorted(layer_worst, key=lambda name: tech_layers.findLayer(name).getNumber()):
     share, detail = layer_worst[part]
     verdict = "ok" if share < args.share else "FAIL"
-    print(f"check_supply_em: {part:9s} {verdict:4s} {share:6.1f}% of the DC limit, {detail}")
+    print(f"check_supply_em:   {part:9s} {verdict:4s} {layer_counts[part]:8d} {share:5.1f}%  {detail}")
 for kind in ("wire", "via"):
     share, detail = worst[kind]
     verdict = "ok" if share < args.share else "FAIL"

@@ -171,6 +171,49 @@ $(CHECK_DIR)/bad/models/%.v: $(CHECK_DIR)/models/%.v
 	@mkdir -p $(@D)
 	sed -e 's/dr_a_r<=mem_arr\[A_ADDR_MUX\];/dr_a_r<=mem_arr[A_ADDR_MUX] ^ (A_ADDR_MUX == 5);/' $< > $@
 
+# Kit models unchanged for the runs with layout delays, which take every delay from the SDF
+SDF_MODELS := $(foreach model,$(SRAM_MODELS),$(CHECK_DIR)/sdf/models/$(model).v)
+SDF_LIBS := $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v $(SDF_MODELS)
+
+$(CHECK_DIR)/sdf/models/%.v: $(SRAM_VERILOG)/%.v
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/1ps'; cat $<; } > $@
+
+# SDF of the layout for one mode and corner, from that corner's Liberty and sign-off SPEF. The SDF
+# follows the SPEF rather than the database, so that these rules never start the flow. Icarus's
+# $sdf_annotate searches the top scope linearly for every entry, which on this flat netlist runs for
+# hours, and it splits escaped instance names at their dots. The netlist carries the delays instead:
+# each timed output and each load pin gets a delayed assign, with the worst arc of the corner (max at
+# slow, min at fast).
+SDF_SPEF_slow := slow_1p08V_125C
+SDF_SPEF_fast := fast_1p32V_m40C
+SDF_PICK_slow := max
+SDF_PICK_fast := min
+
+define sdf_rules
+$(CHECK_DIR)/sdf/$(1)_$(2).sdf: $(CHECK_SPEF_DIR)/$(SDF_SPEF_$(2)).spef constraints/bfw_$(1).sdc scripts/write_sdf.tcl
+	@mkdir -p $$(@D)
+	@SDF_CORNER=$(2) SDF_SDC=constraints/bfw_$(1).sdc SDF_SPEF=$(CHECK_SPEF_DIR)/$(SDF_SPEF_$(2)).spef SDF_FILE=$$@ \
+		$(CHECK_OR) scripts/write_sdf.tcl > $(CHECK_DIR)/sdf/$(1)_$(2).sdf.log 2>&1 \
+		|| { tail -n 5 $(CHECK_DIR)/sdf/$(1)_$(2).sdf.log; rm -f $$@; exit 1; }
+	@grep '^write_sdf' $(CHECK_DIR)/sdf/$(1)_$(2).sdf.log
+	@test -s $$@
+
+$(CHECK_DIR)/sdf/$(1)_$(2).v: $(CHECK_DIR)/sdf/$(1)_$(2).sdf scripts/sdf_netlist.py
+	@python3 scripts/sdf_netlist.py $(CHECK_NETLIST) $$< $$@ --pick $(SDF_PICK_$(2)) || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,shift bist,$(foreach corner,slow fast,$(eval $(call sdf_rules,$(mode),$(corner)))))
+
+# Run with layout delays: $(call sdf_sim,bench,netlist,vvp,log,plusargs).
+# The bench fails a run whose outputs settle within 1 ns of the clock edge, because a zero-delay
+# netlist settles within 0.2 ns and the layout's clock tree alone takes longer than that.
+define sdf_sim
+	rm -f $(3); \
+	$(IVERILOG) -o $(3) $(1) $(2) $(SDF_LIBS) 2>&1 | grep -v 'sorry: ifnone'; \
+	if [ ! -f $(3) ]; then echo "$(4): the bench did not build"; failed=1; \
+	else timeout 1200 $(VVP) $(3) $(5) +settle_min=1.0 2>&1 | grep -v '\$$finish' | tee $(4); fi
+endef
+
 # RTL as Yosys elaborates it, since Icarus cannot read the RTL's assertions and array parameters
 $(CHECK_DIR)/bfw_rtl.v: $(SOURCES)
 	@mkdir -p $(@D)
@@ -196,6 +239,31 @@ check-scan-shift-bad: $(CHECK_MODELS)
 	@$(IVERILOG) -o $(CHECK_DIR)/bad/scan_shift.vvp scripts/scan_shift_tb.sv $(CHECK_DIR)/bad/scan.v \
 		$(call SIM_LIBS,$(CHECK_DIR)/models) 2>&1 | grep -v 'sorry: ifnone' || true
 	$(call expect_fail,check-scan-shift-bad,$(VVP) $(CHECK_DIR)/bad/scan_shift.vvp $$(cat $(CHECK_DIR)/bad/scan.plusargs),chain [0-7] FAIL)
+
+# Scan shift with the layout's delays, slow for setup and fast for hold
+.PHONY: check-scan-shift-sdf check-scan-shift-sdf-bad check-bist-sdf
+
+check-scan-shift-sdf: $(CHECK_DIR)/sdf/shift_slow.v $(CHECK_DIR)/sdf/shift_fast.v $(SDF_MODELS)
+	@python3 scripts/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/scan.plusargs | tail -n 1
+	@failed=0; \
+	for corner in slow fast; do \
+		echo "scan_shift: $$corner corner"; \
+		$(call sdf_sim,scripts/scan_shift_tb.sv,$(CHECK_DIR)/sdf/shift_$$corner.v,$(CHECK_DIR)/sdf/scan_shift_$$corner.vvp,$(CHECK_DIR)/sdf/scan_shift_$$corner.log,$$(cat $(CHECK_DIR)/scan.plusargs)); \
+		tail -n 1 $(CHECK_DIR)/sdf/scan_shift_$$corner.log | grep -q 'scan_shift: PASS$$' || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "scan_shift_sdf: FAIL"; exit 1; fi; \
+	echo "scan_shift_sdf: PASS"
+
+# Planted hold fault: one scan flop's clock 5 ns late at the fast corner, which no zero-delay run sees
+check-scan-shift-sdf-bad: $(CHECK_DIR)/sdf/shift_fast.sdf $(SDF_MODELS)
+	@mkdir -p $(CHECK_DIR)/bad
+	@rm -f $(CHECK_DIR)/bad/shift_fast.v $(CHECK_DIR)/bad/scan_shift_sdf.vvp
+	@python3 tests/cases/checks/damage_sdf.py $< $(CHECK_DIR)/bad/shift_fast.sdf
+	@python3 scripts/sdf_netlist.py $(CHECK_NETLIST) $(CHECK_DIR)/bad/shift_fast.sdf $(CHECK_DIR)/bad/shift_fast.v --pick min
+	@python3 scripts/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/bad/scan.plusargs > /dev/null
+	@$(IVERILOG) -o $(CHECK_DIR)/bad/scan_shift_sdf.vvp scripts/scan_shift_tb.sv $(CHECK_DIR)/bad/shift_fast.v \
+		$(SDF_LIBS) 2>&1 | grep -v 'sorry: ifnone' || true
+	$(call expect_fail,check-scan-shift-sdf-bad,$(VVP) $(CHECK_DIR)/bad/scan_shift_sdf.vvp $$(cat $(CHECK_DIR)/bad/scan.plusargs) +settle_min=1.0,chain [0-7] FAIL)
 
 # 6 four-state reset check on the RTL and on the netlist
 check-xstate: $(CHECK_MODELS) $(CHECK_DIR)/bfw_rtl.v
@@ -233,3 +301,14 @@ check-bist-bad: $(CHECK_MODELS) $(foreach model,$(SRAM_MODELS),$(CHECK_DIR)/bad/
 		$(CHECK_DIR)/models/cells.v $(CELL_VERILOG)/sg13g2_udp.v \
 		$(foreach model,$(SRAM_MODELS),$(CHECK_DIR)/bad/models/$(model).v) 2>&1 | grep -v 'sorry: ifnone' || true
 	$(call expect_fail,check-bist-bad,$(VVP) $(CHECK_DIR)/bad/bist.vvp,mbist_fail 1)
+
+# BIST with the layout's delays, slow for setup at 140 MHz and fast for hold
+check-bist-sdf: $(CHECK_DIR)/sdf/bist_slow.v $(CHECK_DIR)/sdf/bist_fast.v $(SDF_MODELS)
+	@failed=0; \
+	for corner in slow fast; do \
+		echo "bist: $$corner corner"; \
+		$(call sdf_sim,scripts/bist_tb.sv,$(CHECK_DIR)/sdf/bist_$$corner.v,$(CHECK_DIR)/sdf/bist_$$corner.vvp,$(CHECK_DIR)/sdf/bist_$$corner.log,); \
+		tail -n 1 $(CHECK_DIR)/sdf/bist_$$corner.log | grep -q 'bist: PASS$$' || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bist_sdf: FAIL"; exit 1; fi; \
+	echo "bist_sdf: PASS"

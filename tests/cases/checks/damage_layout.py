@@ -8,7 +8,7 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("damaged")
-parser.add_argument("--fault", choices=["crowd", "trunk"], required=True)
+parser.add_argument("--fault", choices=["crowd", "trunk", "narrow_trunk"], required=True)
 args = parser.parse_args()
 
 tech = Tech()
@@ -30,6 +30,51 @@ if args.fault == "crowd":
         inst.setLocation(core.xMin(), core.yMin())
         inst.setPlacementStatus("PLACED")
     print(f"damage_layout: {max(count, 0)} buffers added to reach 49% of the core")
+elif args.fault == "narrow_trunk":
+    # Encode the trunk's wires again along the same points without their rule, so every wire takes
+    # its layer's default width. Each path is written on its own, which keeps the shapes touching.
+    port = block.findBTerm("clk_core")
+    trunk = [port.getNet()]
+    for iterm in port.getNet().getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf"):
+            trunk.append(inst.findITerm("X").getNet())
+    total = 0
+    for net in trunk:
+        if net.getWire() is None:
+            sys.exit(f"damage_layout: {net.getName()} is not routed")
+        paths = []
+        walker = odb.dbWirePathItr()
+        walker.begin(net.getWire())
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while walker.getNextPath(path):
+            steps = []
+            while walker.getNextShape(shape):
+                box = shape.shape
+                if box.isVia():
+                    steps.append(("via", box.getTechVia(), box.getVia()))
+                else:
+                    steps.append(("point", shape.point.x(), shape.point.y()))
+            paths.append((path.layer, path.point.x(), path.point.y(), steps))
+        odb.dbWire_destroy(net.getWire())
+        encoder = odb.dbWireEncoder()
+        encoder.begin(odb.dbWire_create(net))
+        for layer, x, y, steps in paths:
+            encoder.newPath(layer, "ROUTED")
+            encoder.addPoint(x, y)
+            for kind, first, second in steps:
+                if kind == "point":
+                    encoder.addPoint(first, second)
+                elif first is not None:
+                    encoder.addTechVia(first)
+                else:
+                    encoder.addVia(second)
+        encoder.end()
+        net.setNonDefaultRule(None)
+        total += len(paths)
+        print(f"damage_layout: {net.getName()} rewritten at default width, {len(paths)} paths")
+    print(f"damage_layout: {len(trunk)} trunk nets narrowed, {total} paths")
 else:
     # Hang a thousand register clock pins on the clk_core net and route it as one narrow wire with a single cut
     net = block.findBTerm("clk_core").getNet()
