@@ -294,7 +294,7 @@ module cov_acc
     logic [7:0]                   write_slot_next;
     logic [7:0]                   write_slot;
     logic                         write_first_next;
-    logic [3:0]                   add_stored;
+    logic [3:0][3:0]              add_stored;
 
     always_comb begin
         addend_next = '0;
@@ -321,7 +321,14 @@ module cov_acc
     always_ff @(posedge clk) begin
         addend <= addend_next;
         write_slot <= write_slot_next;
-        add_stored <= write_first_next ? 4'b0 : write_next;
+    end
+
+    // The group select is registered once for each component's adder. Keep stops synthesis
+    // from merging the copies back into one flop that drives all 96 bits of the select.
+    for (genvar index = 0; index < 4; index++) begin : g_select
+        (* keep *) always_ff @(posedge clk) begin
+            add_stored[index] <= write_first_next ? 4'b0 : write_next;
+        end
     end
 
     // stored word of the written group, zero on a slot's first update
@@ -332,8 +339,11 @@ module cov_acc
 
     always_comb begin
         stored = '0;
-        for (int group = 0; group < 4; group++) begin
-            stored = stored | (group_word[group] & {96{add_stored[group]}});
+        for (int index = 0; index < 4; index++) begin
+            for (int group = 0; group < 4; group++) begin
+                stored[24 * index +: 24] = stored[24 * index +: 24]
+                                         | (group_word[group][24 * index +: 24] & {24{add_stored[index][group]}});
+            end
         end
     end
 
@@ -360,22 +370,28 @@ module cov_acc
     assign wr_data = {4{sum_word}};
 
     // Clips are registered and counted a cycle later, which keeps the map update out of
-    // the store's update loop.
+    // the store's update loop. Each component's flag is registered beside its adder and the
+    // OR is taken after the register, so neither the OR nor the route to the map is in the loop.
     logic [255:0] saturated;
+    logic [3:0]   clipped_q;
+    logic         written;
     logic         clip;
     logic [7:0]   clip_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clip <= 1'b0;
+            written <= 1'b0;
         end else begin
-            clip <= wr_en != '0 && clipped != '0;
+            written <= wr_en != '0;
         end
     end
 
     always_ff @(posedge clk) begin
+        clipped_q <= clipped;
         clip_slot <= write_slot;
     end
+
+    assign clip = written && clipped_q != '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
