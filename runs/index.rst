@@ -118,3 +118,13 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 9, on the trunk
      - 1,107,200
      - 46.6%
+   * - :doc:`eco_2`
+     - ``3b70870``
+     - ECO with the repair skipped, three diagnostic runs
+     - -0.186 (flow extraction)
+     - -0.649
+     - -0.108 (flow extraction)
+     - n/a
+     - 0 after the trunk was routed afresh
+     - as :doc:`route_2`
+     - 46.4%
