@@ -204,4 +204,6 @@ signoff: $(FINAL_DIR)/11_final.gds images views
 	echo $$? > $(BUILD)/signoff/floorplan.status
 	@echo "signoff: the project's own checks"
 	@$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/signoff/checks.status
+	@echo "signoff: scan shift and BIST with the layout's delays"
+	@$(MAKE) --no-print-directory check-scan-shift-sdf check-bist-sdf; echo $$? > $(BUILD)/signoff/sdf.status
 	@if grep -qv '^0$$' $(BUILD)/signoff/*.status; then echo "signoff: failed"; exit 1; fi

@@ -45,6 +45,17 @@ module bist_tb;
 
     bfw dut (.*);
 
+    // Time mbist_done against the clock, so that a run shows which delays its netlist carries
+    realtime edge_time = 0.0;
+    realtime settle = -1.0;
+    real settle_min;
+    always @(posedge clk_core) begin
+        edge_time = $realtime;
+    end
+    always @(posedge mbist_done) begin
+        settle = $realtime - edge_time;
+    end
+
     always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
     always #(APB_PERIOD_NS / 2.0) pclk = ~pclk;
 
@@ -118,6 +129,11 @@ module bist_tb;
         repeat (10) @(posedge clk_core);
         if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
             $display("bist: FAIL mbist_done %b mbist_fail %b after mbist_en fell", mbist_done, mbist_fail);
+            failed++;
+        end
+        $display("bist: mbist_done rose %0.3f ns after the rising clock edge", settle);
+        if ($value$plusargs("settle_min=%f", settle_min) && settle < settle_min) begin
+            $display("bist: FAIL mbist_done rose sooner than %0.3f ns, so the layout's delays are missing", settle_min);
             failed++;
         end
         $display("bist: %s", failed == 0 ? "PASS" : "FAIL");

@@ -44,6 +44,19 @@ module scan_shift_tb;
 
     bfw dut (.*);
 
+    // Time scan_out against the clock, so that a run shows which delays its netlist carries
+    realtime edge_time = 0.0;
+    realtime settle = 0.0;
+    real settle_min;
+    always @(posedge clk_core) begin
+        edge_time = $realtime;
+    end
+    always @(scan_out) begin
+        if ($realtime > 0.0 && $realtime - edge_time > settle) begin
+            settle = $realtime - edge_time;
+        end
+    end
+
     always #(SHIFT_PERIOD_NS / 2.0) clk_core = ~clk_core;
 
     int length [CHAINS];
@@ -108,6 +121,12 @@ module scan_shift_tb;
 
         // Compare each chain with the pattern delayed by its length
         failed = 0;
+        $display("scan_shift: scan_out settles %0.3f ns after the rising clock edge", settle);
+        if ($value$plusargs("settle_min=%f", settle_min) && settle < settle_min) begin
+            $display("scan_shift: FAIL scan_out settles sooner than %0.3f ns, so the layout's delays are missing",
+                     settle_min);
+            failed++;
+        end
         for (int chain = 0; chain < CHAINS; chain++) begin
             mismatches[chain] = 0;
             checked[chain] = 0;
