@@ -30,9 +30,21 @@ foreach net [report_clock_trunk grt] {
 # Route
 global_route -congestion_iterations 50 -congestion_report_file $run/9_grt_congestion.rpt -verbose
 
-# Protect gates from long wires. Timing is not repaired here, because every repair on global-route
-# parasitics reroutes its net at once and took over ten minutes without finishing a pass. The
-# routed block is repaired on extracted parasitics in the ECO stage instead.
+# Repair setup by sizing and swapping alone, then hold with scan_en free, on the calibrated
+# global-route parasitics. Rebuffering is left out here, because every new buffer reroutes its nets
+# at once, and a pass with it took over ten minutes. Setup reads 0.133 ns worse here than at sign-off.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(GRT_HOLD_GATE) -setup_margin 0.0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the resized and new cells and route their nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $run/9_grt_congestion_repair.rpt
+
+# Protect gates from long wires
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
