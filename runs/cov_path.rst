@@ -89,7 +89,7 @@ without wires:
      - 58,358
      - 58,015
 
-With the macro registers kept apart (``835b40c``), each macro's ``b_din`` now sits toward its
+With the macro registers kept apart (``835d40c``), each macro's ``b_din`` now sits toward its
 macro, so the write-data path carries the route from the adders to the macros. The routed result is
 in the run records that follow. Not tried: a write stage at the macros, which makes the loop 5
 cycles and needs a design review; a placement region for the accumulator at the store's centre;
