@@ -110,6 +110,7 @@ ROUTE_PARASITICS := $(BUILD)/signoff/route/parasitics
 ECO_SPEF_SLOW ?= $(ROUTE_PARASITICS)/slow_1p08V_125C.spef
 ECO_SPEF_FAST ?= $(ROUTE_PARASITICS)/fast_1p32V_m40C.spef
 $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(RUN_DIR)/11_final.gds
+	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/bfw.toml -D layout=$(RUN_DIR) --only parasitics --out $(BUILD)/signoff/route > $(BUILD)/signoff/route.log 2>&1; \
 	tail -n 3 $(BUILD)/signoff/route.log; test -f $(ECO_SPEF_SLOW) -a -f $(ECO_SPEF_FAST)
 export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MACRO_SLEW ECO_ANTENNA_ROUNDS ECO_REPAIR
