@@ -189,11 +189,11 @@ $(IMAGE_DIR)/final.png: $(FINAL_DIR)/11_final.odb flow/image.py
 include flow/views.mk
 
 # Sign-off from a clean checkout: the whole flow to GDS, the pictures, the sign-off tool, then the
-# floorplan targets and the project's own checks, which read the tool's parasitics. Each step runs
+# floorplan targets, the project's own checks and the hand-off views, which read the tool's parasitics. Each step runs
 # whatever the one before gave, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/bfw
 .PHONY: signoff
-signoff: $(FINAL_DIR)/11_final.gds images views
+signoff: $(FINAL_DIR)/11_final.gds images
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/*.status
 	@echo "signoff: signoff run signoff/bfw.toml, log in $(BUILD)/signoff/bfw.log"; \
@@ -207,4 +207,6 @@ signoff: $(FINAL_DIR)/11_final.gds images views
 	@$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/signoff/checks.status
 	@echo "signoff: scan shift and BIST with the layout's delays"
 	@$(MAKE) --no-print-directory check-scan-shift-sdf check-bist-sdf; echo $$? > $(BUILD)/signoff/sdf.status
+	@echo "signoff: hand-off views on the run's parasitics, and their check"
+	@$(MAKE) --no-print-directory views check-views; echo $$? > $(BUILD)/signoff/views.status
 	@if grep -qv '^0$$' $(BUILD)/signoff/*.status; then echo "signoff: failed"; exit 1; fi
