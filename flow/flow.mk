@@ -196,8 +196,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/bfw
 signoff: $(FINAL_DIR)/11_final.gds images
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/*.status
-	@echo "signoff: signoff run signoff/bfw.toml, log in $(BUILD)/signoff/bfw.log"; \
-	$(SIGNOFF) run signoff/bfw.toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(BUILD)/signoff/bfw.log 2>&1; \
+	@echo "signoff: signoff run signoff/bfw.toml --record, log in $(BUILD)/signoff/bfw.log"; \
+	$(SIGNOFF) run signoff/bfw.toml --record --out $(SIGNOFF_OUT) -j $(THREADS) > $(BUILD)/signoff/bfw.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/tool.status; \
 	tail -40 $(BUILD)/signoff/bfw.log
 	@echo "signoff: floorplan targets on the final layout"; \
