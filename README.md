@@ -7,49 +7,54 @@ eigenvector by six steps of power iteration and stores it as four complex 16-bit
 the downlink precoder reads by slot. The block is hardened flat in IHP SG13G2 at 140 MHz as the
 level `bfw`, with 14 SRAM macros.
 
-![Routed layout after the timing ECO](runs/img/final.png)
+![Delivered layout: routed, after the timing ECO](runs/img/final.png)
 
 ## Status
 
-Not signed off. The RTL is frozen at commit `d80b1a4`: 56,786 cells and 790,505 um2 of standard
-cells at synthesis, in a die of 2,652.96 x 2,056.32 um (core 2,612.64 x 2,010.96 um, 1.3:1), where
-the routed layout comes to 46.4% utilization. From then on an RTL change needs a reason from a
-report, a review or a failing test.
+Not signed off, and no release has been made. The figures below come from the flow of commit
+`686659e` and its delivered layout (`build/flow/eco`): the third routed pass (`runs/route_3.rst`),
+its timing ECO (`runs/eco_3.rst`) and `make signoff` on it (`runs/signoff_5.rst`), whose sign-off
+run gave `SIGNOFF FAIL bfw (not signed off): 26 passed; failed: clocks; open: slack, electrical`
+and recorded `runs/signoff.csv`. Every open item stands in `signoff/pending` with its figure.
 
-The layout figures come from the flow of commit `dbff99c`: the second routed pass
-(`runs/route_2.rst`), judged whole by the `signoff` command before the timing ECO
-(`runs/signoff_3.rst`), and the layout after its third ECO round (`runs/eco_1.rst`), judged whole
-again (`runs/signoff_4.rst`). That ECO round met the shift mode and brought setup and hold within
-0.08 ns, but its incremental route left the clock trunk open, so its slack figures do not stand for
-a whole trunk. The committed flow (a fourth round, which takes the trunk's double-width rule off
-and runs up to six antenna rounds) clears the antenna rule but still leaves two trunk nets open,
-and its slack, LVS and DRC have not been judged. Every open item stands in `signoff/pending` with
-its figure.
+The RTL was frozen at commit `d80b1a4` with the outline that the locked limits now hold (die
+2,652.96 x 2,056.32 um, core 2,612.64 x 2,010.96 um). Two changes followed, each with its reason:
+the macros' port and BIST collar registers are kept apart in synthesis (`835d40c`, from the
+capacitance and slew misses of `runs/signoff_4.rst`), and the covariance group select and clip
+flag are registered per component (`46d72d5`, from the path analysis in `runs/cov_path.rst`). The
+flow takes the outline as fixed and no longer derives it from the synthesized area.
+
+A `make signoff` from a clean checkout of `46d72d5` reached the routed GDS in 67 minutes and
+stopped at the ECO's extraction step, which wrote into a folder that a clean checkout lacks. That
+is fixed (`6c9228f`), and the delivered layout was built by make from that run's placed database
+with the later flow. A whole `make signoff` from a clean checkout of the current commit has not
+been run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup slack, slow corner, every mode | 0 ns or more | -0.603 ns before the ECO; -0.077 ns (2 endpoints) after it, on an open trunk | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
-| Hold slack, every corner and mode | 0 ns or more | -0.094 ns before the ECO; -0.010 ns (2 endpoints) after it; shift met after it | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
-| Slew, capacitance, fanout | Liberty's and 8 | after the ECO: 20 slew pins at slow, 29 at fast, 24 capacitance pins; fanout met | `runs/signoff_4.rst` | open |
-| LVS, routing opens | clean | clean before the ECO; 3 clock trunk nets open after the third round, 2 after the fourth | `runs/signoff_3.rst`, `runs/signoff_4.rst`, `runs/eco_1.rst` | open |
-| Antenna | no violation | clean before the ECO; 2 nets after the third round (ratio 360.7 and 235.3, limit 200); clean after the fourth | `runs/signoff_4.rst`, `runs/eco_1.rst` | met on the committed flow's layout |
-| DRC | no marker | 0 before the ECO; 9 after it, all on the open clock trunk | `runs/signoff_3.rst`, `runs/signoff_4.rst` | open |
-| Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | bench `workload` | met |
-| Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | bench `workload` | met |
+| Setup slack, slow corner, every mode | 0 ns or more | -0.184 ns, 9 endpoints in `func` and `bist` (power-iteration loader) | `runs/signoff_5.rst` | open |
+| Hold slack, every corner and mode | 0 ns or more | +0.024 ns (`shift`, fast) | `runs/signoff_5.rst` | met |
+| Slew, capacitance, fanout | Liberty's and 8 | 34 slew pins at slow and 17 at fast (macro inputs behind hold delay cells), 24 capacitance pins (worst 400.5 fF), fanout met | `runs/signoff_5.rst` | open |
+| Clock slew | 150 ps at the typical corner | 217 ps at one register | `runs/signoff_5.rst` | open |
+| LVS, routing, antenna | clean | clean | `runs/signoff_5.rst` | met |
+| DRC | no marker | 0 | `runs/signoff_5.rst` | met |
+| Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | `runs/signoff_5.rst` (bench `workload`) | met |
+| Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | `runs/signoff_5.rst` (bench `workload`) | met |
 | Iterate phase for 256 slots | 16,000 cycles or fewer | 15,551 cycles | unit test `tb_pi_engine` | met |
-| clk_core skew over every sink | 0.6 ns or less | 0.527 ns slow, 0.350 typical, 0.238 fast (sign-off tool: 0.502) | `runs/signoff_4.rst` (before the ECO) | met |
-| clk_core insertion delay | 3.0 ns or less | 2.696 ns | `runs/signoff_4.rst` (before the ECO) | met |
-| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.089 ns | `runs/signoff_4.rst` (before the ECO) | met |
-| Utilization of the final layout | 48% or less | 46.4% routed, 46.6% after the ECO | `runs/route_2.rst` | met |
-| Static IR drop per rail | 1.6% or less at the workload's power | passes at 108.7 mW | `runs/signoff_4.rst` | met |
-| Supply electromigration | under 50% of the DC limit at 1.25 times | 21.2% worst wire (Metal1), 7.7% worst via (TopVia2) | `runs/signoff_4.rst` | met |
-| Clock trunk current | under 50% of each wire's and via's DC limit | 8.6% worst (a single Via1 cut), before the ECO | `runs/signoff_4.rst` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_4.rst` | met |
-| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass | `runs/signoff_4.rst` | met |
-| Synthesized cells | 64,000 or fewer (planned about 32,000) | 56,786 | `runs/route_2.rst` | met, over plan |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5% and 98.9%; 30 of 30 and 16 of 20 | `runs/signoff_3.rst` | met |
+| clk_core skew over every sink | 0.6 ns or less | 0.487 ns slow, 0.329 typical, 0.224 fast | `runs/signoff_5.rst` | met |
+| clk_core insertion delay | 3.0 ns or less | 2.801 ns | `runs/signoff_5.rst` | met |
+| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.074 ns | `runs/signoff_5.rst` | met |
+| Die area | 5,455,400 um2 or less | 5,455,335 um2 | `runs/signoff_5.rst` | met |
+| Utilization of the final layout | 48% or less | 48.64% | `runs/signoff_5.rst` | open |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.546% VDD, 0.556% VSS at 121.0 mW | `runs/signoff_5.rst` | met |
+| Supply electromigration at 1.25 times | under 50% of each DC limit | 28.4% worst wire (Metal1), 8.4% worst via (TopVia2) | `runs/signoff_5.rst` | met |
+| Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.6% worst (one Via1 cut) | `runs/signoff_5.rst` | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_5.rst` | met |
+| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass with zero delays; with the layout's delays see `runs/sims_1.rst` | `runs/signoff_5.rst` | met |
+| Synthesized cells | 64,000 or fewer (planned about 32,000) | 58,023 | `runs/signoff_5.rst` | met, over plan |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5% and 98.9%; 30 of 30 and 16 of 20 | `runs/signoff_5.rst` | met |
 
-The cell count is 77% over the planned 32,000, mostly in the exact 16x16 multipliers of the array
+The cell count is 81% over the planned 32,000, mostly in the exact 16x16 multipliers of the array
 and the loader and banks of the power-iteration engine (`runs/size_study.rst`).
 
 ## Using the repository
@@ -61,7 +66,8 @@ and the loader and banks of the power-iteration engine (`runs/size_study.rst`).
 | `make bench` | Every testbench run on the RTL with Verilator (`LANES=3` for the three-lane build). |
 | `make test-bist-fault` | BIST on macro models with a fault in each of the 14 macros. |
 | `make eco` | The routed layout, the sign-off tool's parasitics of it, and the timing ECO into `build/flow/eco/`, the delivered layout. |
-| `make signoff` | The whole flow to the ECO's GDS, then the whole `signoff` run and the project's own scripts. Hours. |
+| `make views` | The hand-off views of the delivered layout into `build/views/` (`doc/integration.rst`), and `make check-views` compares the timing views with the block. |
+| `make signoff` | The whole flow to the ECO's GDS, then the whole `signoff` run with `--record`, the project's own scripts, scan shift and BIST with the layout's delays, and the views. About four hours. |
 | `make checks` | The project's own scripts on the final layout (`doc/signoff_scripts.rst`). |
 | `make unit` | The unit testbenches. |
 
@@ -70,7 +76,7 @@ and the loader and banks of the power-iteration engine (`runs/size_study.rst`).
 ## Tools
 
 The project needs, on `PATH`: `signoff` (the sign-off command, which judges every check), Yosys
-with `read_slang`, OpenROAD, Verilator 5, KLayout and Python 3.11 with pytest and numpy. The IHP
+with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 (the own scan, four-state and BIST runs), KLayout and Python 3.11 with pytest and numpy. The IHP
 SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform from
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
@@ -78,7 +84,7 @@ SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform fr
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, floorplan, design review |
+| `doc/` | Specification, interface, floorplan, clock tree, flow, integration notes, own scripts, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/` | Self-checking top-level testbench |
