@@ -128,3 +128,33 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0 after the trunk was routed afresh
      - as :doc:`route_2`
      - 46.4%
+   * - :doc:`route_3`
+     - ``ac5b880``
+     - Third routed pass (placed stages from a clean checkout of ``46d72d5``)
+     - -0.236 (sign-off extraction)
+     - n/a
+     - +0.005 (sign-off extraction)
+     - 0
+     - 0 router markers
+     - 1,213,970
+     - 48.6%
+   * - :doc:`eco_3`
+     - ``ac5b880``
+     - Timing ECO, trunk routed afresh
+     - -0.069 (ECO's timer)
+     - n/a
+     - +0.050 (ECO's timer)
+     - n/a
+     - 0 router markers
+     - 1,213,970
+     - 48.6%
+   * - :doc:`signoff_5`
+     - ``686659e``
+     - Whole sign-off after the ECO
+     - -0.184
+     - -0.659
+     - +0.024
+     - n/a
+     - 0
+     - 1,213,970
+     - 48.64%
