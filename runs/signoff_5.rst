@@ -65,8 +65,12 @@ pass for the first time after an ECO.
      - 46.6%
      - 48.64%
 
-The setup misses are in the power-iteration engine's loader (``load_count`` to ``element_re``),
-which the ECO's timer had left at -0.069 ns; the reroute of the touched nets took it to -0.184 ns.
+The setup misses are in the power-iteration engine's loader (``load_count`` to ``element_re``,
+-0.184 ns), which the ECO's timer had left at -0.069 ns before the reroute, and in covariance write
+registers (``g_bank[1].b_din[18]`` -0.164 ns, ``g_bank[4]`` and ``g_bank[8]`` up to -0.051 ns). The
+clip flag no longer misses (:doc:`cov_path`), but each macro's kept write register now sits at its
+macro, so the write data carries the route from the adders to the macro column within the cycle, as
+the path analysis had foreseen.
 The slew misses are the macro inputs driven by hold delay cells on the far side of their macro
 (:doc:`route_3`), and the capacitance misses are placement buffers driving the covariance address
 registers of both macro columns (``place30155`` and its neighbours). The clock slew miss is the leaf

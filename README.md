@@ -32,7 +32,7 @@ been run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup slack, slow corner, every mode | 0 ns or more | -0.184 ns, 9 endpoints in `func` and `bist` (power-iteration loader) | `runs/signoff_5.rst` | open |
+| Setup slack, slow corner, every mode | 0 ns or more | -0.184 ns, 9 endpoints in `func` and `bist` (power-iteration loader, covariance write registers at the west macros) | `runs/signoff_5.rst` | open |
 | Hold slack, every corner and mode | 0 ns or more | +0.024 ns (`shift`, fast) | `runs/signoff_5.rst` | met |
 | Slew, capacitance, fanout | Liberty's and 8 | 34 slew pins at slow and 17 at fast (macro inputs behind hold delay cells), 24 capacitance pins (worst 400.5 fF), fanout met | `runs/signoff_5.rst` | open |
 | Clock slew | 150 ps at the typical corner | 217 ps at one register | `runs/signoff_5.rst` | open |
