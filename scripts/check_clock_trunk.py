@@ -105,9 +105,8 @@ else:
 print(f"check_clock_trunk: {len(trunk)} trunk nets, parasitics {parasitics}")
 
 
-def wire_shapes(net):
-    """Each wire width (um) and via cut count of a routed net, with its layer and box."""
-    shapes = []
+def path_boxes(net):
+    """Each shape of a routed net's wire, with its coordinates copied out."""
     paths = odb.dbWirePathItr()
     paths.begin(net.getWire())
     path = odb.dbWirePath()
@@ -116,17 +115,23 @@ def wire_shapes(net):
         while paths.getNextShape(shape):
             box = shape.shape
             # The iterator fills one shape object in place, so only its coordinates are kept.
-            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-            if box.isVia():
-                via = box.getTechVia() or box.getVia()
-                cuts = defaultdict(int)
-                for part in via.getBoxes():
-                    if part.getTechLayer().getType() == "CUT":
-                        cuts[part.getTechLayer().getName()] += 1
-                shapes += [("via", name, count, rect) for name, count in cuts.items()]
-            else:
-                width = min(box.getDX(), box.getDY()) / dbu
-                shapes.append(("wire", box.getTechLayer().getName(), width, rect))
+            yield box, (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def wire_shapes(net):
+    """Each wire width (um) and via cut count of a routed net, with its layer and box."""
+    shapes = []
+    for box, rect in path_boxes(net):
+        if box.isVia():
+            via = box.getTechVia() or box.getVia()
+            cuts = defaultdict(int)
+            for part in via.getBoxes():
+                if part.getTechLayer().getType() == "CUT":
+                    cuts[part.getTechLayer().getName()] += 1
+            shapes += [("via", name, count, rect) for name, count in cuts.items()]
+        else:
+            width = min(box.getDX(), box.getDY()) / dbu
+            shapes.append(("wire", box.getTechLayer().getName(), width, rect))
     return shapes
 
 
@@ -137,20 +142,13 @@ def overlap(one, other):
 def pieces(net):
     """How many separate pieces the net's wires and pins form, counting only pieces with a pin."""
     shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            box = shape.shape
-            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-            if box.isVia():
-                via = box.getTechVia() or box.getVia()
-                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-            else:
-                layers = {box.getTechLayer().getName()}
-            shapes.append((layers, rect, False))
+    for box, rect in path_boxes(net):
+        if box.isVia():
+            via = box.getTechVia() or box.getVia()
+            layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+        else:
+            layers = {box.getTechLayer().getName()}
+        shapes.append((layers, rect, False))
     for iterm in net.getITerms():
         layers = {part.getTechLayer().getName()
                   for pin in iterm.getMTerm().getMPins() for part in pin.getGeometry()}
