@@ -87,6 +87,30 @@ The checks
      - ``mbist_done`` within 12,000 cycles and not before 10,240, ``mbist_fail`` low, ``STATUS``
        and ``BIST_MAP`` clean, and both outputs cleared when ``mbist_en`` falls.
 
+``make signoff`` also runs two groups that are not part of ``make checks``, because they take
+longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it measures
+     - Limit
+   * - ``check-scan-shift-sdf``, ``check-bist-sdf``
+     - The scan shift and the BIST run on a copy of the netlist that carries the layout's cell and
+       wire delays of the slow and the fast corner (``scripts/write_sdf.tcl``,
+       ``scripts/sdf_netlist.py``), since Icarus cannot annotate an SDF of this size. Each bench
+       also measures how long after the clock edge its outputs settle.
+     - As the zero-delay runs, and outputs that settle no sooner than 1 ns after the edge, which
+       shows that the delays took effect.
+   * - ``check-views``
+     - Each Liberty view of the hand-off (``flow/views.mk``) against the flat block under the same
+       mode constraints: setup and hold at every input, and clock to output, per interface.
+     - Within 5 ps.
+
+Their planted faults are ``check-scan-shift-sdf-bad`` (one scan flop's clock 5 ns late in the fast
+SDF) and ``check-views-bad`` (a view with a driving cell, and a view of the other corner).
+
 All limits are the specification's. The DC limits are read from the kit's technology LEF for each
 layer, so no current limit is typed into the scripts.
 
@@ -226,5 +250,6 @@ Limits of the checks
   which errs on the safe side.
 * The TopMetal2 check measures the run length along the wide line's edge. Two lines that are both
   exactly 5.000 um wide are not held to the rule, as the kit defines it.
-* The simulations have no timing. They show function and X propagation through the cells and macros,
-  never setup or hold, which the timing checks cover.
+* The zero-delay simulations have no timing, and the runs with the layout's delays have no timing
+  checks. They show function and X propagation through the cells and macros, never setup or hold
+  margins, which the timing checks cover.
