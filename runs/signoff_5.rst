@@ -100,4 +100,12 @@ Skew is 0.224, 0.329 and 0.487 ns at the fast, typical and slow corners, inserti
 chains, the four-state run and BIST on the final netlist pass with zero delays; the runs with the
 layout's delays are in :doc:`sims_1`. The only own check that fails is utilization.
 
+The make target ran on from the ECO's final stage, which it reached after the ECO had been run by the
+same make in an earlier invocation, and ended in 5,499 seconds with ``signoff: failed``. Its step
+results were: the sign-off tool failed (above), the floorplan targets failed on utilization alone
+(``check_floorplan: FAIL (utilization)``), the own checks failed on utilization alone, the scan and
+BIST runs with the layout's delays passed (:doc:`sims_1`), and ``make views check-views`` passed
+with all nine timing views within 1.0 ps of the block (``check_views: 9 of 9 views agree``).
+``check-views-bad`` was not run on this layout.
+
 runs/signoff.csv was written by this run.
