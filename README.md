@@ -11,7 +11,7 @@ level `bfw`, with 14 SRAM macros.
 
 ## Status
 
-Not signed off, and no release has been made. The figures below come from the flow of commit
+Not signed off, and no release has been made: the release run fails on the same items (`runs/release_1.rst`). The figures below come from the flow of commit
 `686659e` and its delivered layout (`build/flow/eco`): the third routed pass (`runs/route_3.rst`),
 its timing ECO (`runs/eco_3.rst`) and `make signoff` on it (`runs/signoff_5.rst`), whose sign-off
 run gave `SIGNOFF FAIL bfw (not signed off): 26 passed; failed: clocks; open: slack, electrical`
