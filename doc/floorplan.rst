@@ -4,8 +4,9 @@ Floorplan, pins and power grid
 The block is one flat level in a rectangle of 1.3 to 1, long side west to east. Twelve
 covariance macros stand in two columns along the west and east edges, the transmit sample bus
 crosses the die in a macro-free band below them, and the two weight macros sit in the south
-corners. The flow in ``flow/`` builds it from the synthesized netlist, and every size below is
-derived by the stage scripts at run time, so a new netlist gives a new outline by the same rules.
+corners. The flow in ``flow/`` builds it from the synthesized netlist. The outline was sized at
+RTL freeze and is now fixed, so that a later RTL change cannot move it; every other size below is
+derived by the stage scripts at run time.
 
 Running the flow
 ----------------
@@ -58,34 +59,44 @@ Outline
 Utilization is judged on the final layout as standard cells and macros over the core, without
 fill, and must stay at or below 48%. Scan replacement adds the difference between each flop and its
 mux-scan twin (about 14 um2 a flop). The tie cells, the clock tree and the repair and hold cells
-then added 27% to that area on the first routed layout, which came out at 49.2% with a factor of
-1.2, and 23% on the second. The floorplan stage therefore sizes the core as
+then added 27% to that area on the first routed layout and 23% on the second. At RTL freeze the core
+was therefore sized as
 
 .. math::
 
    A_{core} = \frac{1.32\,(A_{cells} + A_{scan}) + A_{macros}}{0.48}
 
-and makes it 1.3 times as wide as it is high, rounded up to the site width (0.48 um) and row
-height (3.78 um). The die is 20 um larger than the core on every side, rounded up to the same grid,
-which gives margins of 20.16 um west and east and 22.68 um south and north.
+1.3 times as wide as high, rounded up to the site width (0.48 um) and row height (3.78 um). That
+core, 2,612.64 x 2,010.96 um, is now set in ``flow/config.mk`` (``CORE_WIDTH``, ``CORE_HEIGHT``),
+and the die area joined the specification's limits (at most 5,455,400 um2). The floorplan stage
+prints the utilization that the outline gives now and with the factor of 1.32, and warns when the
+latter is over 48%. The die is 20 um larger than the core on every side, rounded up to the same
+grid, which gives margins of 20.16 um west and east and 22.68 um south and north.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
+     - At RTL freeze (``d80b1a4``)
+     - Third routed pass (:doc:`../runs/signoff_5`)
    * - Synthesized standard cells
      - 56,788 cells, 790,505 um2
+     - 58,017 cells, 835,150 um2
    * - Added by scan replacement
      - 7,021 flops, 101,911 um2
+     - 7,877 flops, 114,336 um2
    * - Macros
+     - 1,341,561 um2
      - 1,341,561 um2
    * - Core
      - 2,612.64 x 2,010.96 um (5.25 mm2)
+     - the same
    * - Die
      - 2,652.96 x 2,056.32 um
+     - the same
    * - Final utilization
      - 46.4% routed, 46.6% after the timing ECO
+     - 48.6% routed, 48.64% after the timing ECO, over the limit
 
 The height must hold the macro columns (6 x 136.97 um plus three 80 um channels), the 300 um band
 and the weight macros (118.78 um), 1,480.6 um in all, and the floorplan stage stops if it does not.
@@ -184,7 +195,7 @@ supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1. ``VDDARRAY!`
      - 20 um
    * - TopMetal1
      - Vertical straps, and the west and east ring
-     - 5 um, ring 8 um
+     - 5 um, ring 7 um (so that both ring lines fit in the 20.16 um margin)
      - 50 um
    * - TopMetal2
      - Horizontal straps, and the north and south ring
