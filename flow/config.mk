@@ -69,14 +69,19 @@ CTS_DELAY_BUFFER := sg13g2_buf_2
 CTS_GATE_TOLERANCE := 0.05
 # Leaves more than this ahead of the latest register get delay buffers
 CTS_SKEW_TARGET := 0.45
+# Leaf buffers are sized down to the smallest that keeps their sinks within this slew at the slow corner
+CTS_LEAF_SLEW := 0.10
+# Leaves of registers that feed macros only get at most this many delay buffers to meet the macro's clock
+CTS_PORT_DELAY_MAX := 4
 # Loads of a tie net are grouped along bands of rows this high
 TIE_BAND := 20
 TIE_SPAN := 100
 CTS_SETUP_MARGIN := 0.10
 # Hold at the tree stage: 0.03 ns of margin over the 0.05 ns by which the estimate reads hold better
 CTS_HOLD_MARGIN := 0.08
-# Hold in the ECO, timed on the sign-off tool's own extraction
-HOLD_MARGIN := 0.05
+# Hold in the ECO, timed on the sign-off tool's own extraction. 0.05 ns left a buffered delay cell
+# 0.063 ns short of hold at a BIST data input after the reroute (trial of the third ECO round)
+HOLD_MARGIN := 0.08
 HOLD_BUFFER_PERCENT := 30
 
 # Global routing
@@ -96,5 +101,7 @@ DRT_ANTENNA_ROUNDS := 3
 # Macro inputs slower than this get a stronger driver (the kit's limits there are 0.38 to 0.595 ns)
 ECO_MACRO_SLEW := 0.30
 ECO_ANTENNA_ROUNDS := 6
+# Setup in the ECO, with room for the reroute of the touched nets
+ECO_SETUP_MARGIN := 0.10
 # 0 runs the incremental route with no repair, to see what the route alone does
 ECO_REPAIR := 1

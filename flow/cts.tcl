@@ -171,6 +171,47 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_tree cts
 
+# The tree builder gives every leaf its strongest buffer, sg13g2_buf_16 for at most eight registers
+# within 60 um: 45 um2 a leaf, 1.8 points of utilization over the tree's thousand leaves. Size each
+# leaf, a buffer that drives no other buffer, to the smallest of the tree's buffers that keeps its
+# sinks within the slew target at the slow corner. The levels above keep theirs, since smaller
+# buffers there added 0.4 ns of insertion delay on the placement estimate.
+proc size_clock_leaves {target} {
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(clkbuf|clksplit|delaybuf)_} [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set leaf 1
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm ne $output && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} continue
+        set old [[$inst getMaster] getName]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] -filter "direction==input"]
+        foreach size $::env(CTS_BUFFERS) {
+            if {$size eq $old} break
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            set worst 0.0
+            foreach pin $loads {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= $target} {
+                incr sized
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster $old]
+        }
+    }
+    return $sized
+}
+puts "cts: [size_clock_leaves $::env(CTS_LEAF_SLEW)] leaf buffers sized down"
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree leaves
+
 # Move a clock input to the register tree net within reach whose arrival, plus the delay from the
 # input to the sinks behind it, comes closest to the target. Gated branches are never candidates.
 proc feed_from_tree {input delay target} {
@@ -364,6 +405,34 @@ proc leaf_sinks {net} {
     return $sinks
 }
 
+# Delay a leaf, one buffer at a time ahead of its buffer, until its earliest sink is no earlier
+# than the target, at most count buffers, and take the last buffer back if it makes a sink later
+# than the latest register
+proc delay_leaf {leaf sinks target latest count} {
+    for {set added 0} {$added < $count} {incr added} {
+        set times {}
+        foreach sink $sinks {
+            lappend times [clock_arrival $sink]
+        }
+        if {[tcl::mathfunc::min {*}$times] >= $target} break
+        set buffer [delay_clock_input [$leaf findITerm A]]
+        set times {}
+        foreach sink $sinks {
+            lappend times [clock_arrival $sink]
+        }
+        if {[tcl::mathfunc::max {*}$times] > $latest} {
+            set upper [[$buffer findITerm A] getNet]
+            set net [[$buffer findITerm X] getNet]
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $upper
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr ::delay_buffers -1
+            break
+        }
+    }
+}
+
 # The leaves nearest the root arrive well ahead of those at the die's corners. Delay each leaf
 # whose earliest register is more than the skew target ahead of the latest register, one buffer at
 # a time ahead of the leaf buffer, and take the last buffer back if it makes the leaf the latest.
@@ -385,27 +454,7 @@ dict for {pin time} $registers {
 set before $::delay_buffers
 dict for {name leaf} $leaves {
     set sinks [leaf_sinks [[$leaf findITerm X] getNet]]
-    while {1} {
-        set times {}
-        foreach sink $sinks {
-            lappend times [clock_arrival $sink]
-        }
-        if {[tcl::mathfunc::min {*}$times] >= $floor} break
-        set buffer [delay_clock_input [$leaf findITerm A]]
-        set times {}
-        foreach sink $sinks {
-            lappend times [clock_arrival $sink]
-        }
-        if {[tcl::mathfunc::max {*}$times] > $latest} {
-            set upper [[$buffer findITerm A] getNet]
-            set net [[$buffer findITerm X] getNet]
-            [$leaf findITerm A] disconnect
-            [$leaf findITerm A] connect $upper
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            break
-        }
-    }
+    delay_leaf $leaf $sinks $floor $latest 1000
 }
 puts "cts: [dict size $leaves] leaves over [format %.3f $::env(CTS_SKEW_TARGET)] ns ahead of the latest register, [expr {$::delay_buffers - $before}] delay buffers ahead of them"
 detailed_placement
@@ -413,6 +462,96 @@ estimate_parasitics -placement
 
 # Feed the macros again for the mean that the delayed leaves moved
 feed_macros $macro_buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Return the register that drives a pin through buffers and inverters, or nothing
+proc driving_register {iterm} {
+    for {set hop 0} {$hop < 4} {incr hop} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} return
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdfrbp* $master]} {
+            return $inst
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} return
+        set iterm [$inst findITerm A]
+    }
+}
+
+# Return 1 if a net reaches, through buffers and inverters, only macro inputs and scan inputs
+proc feeds_macros_only {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "SCD"} continue
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 0
+        }
+        set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+        if {$output ne "NULL" && ![feeds_macros_only $output]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The registers that drive a macro's inputs (address, enables, write data and the BIST collar's)
+# launch into its hold window, and the covariance macros want 0.89 ns of hold at B_DIN at the slow
+# corner. Their leaves arrived up to 0.3 ns ahead of the macro's clock pin, and hold repair then
+# put 2,400 delay cells into the pin channels, where legalization pushed some beyond the macro.
+# Delay each leaf whose registers all feed macros only, until its earliest register is no earlier
+# than the earliest of those macros' clock pins, and never past the latest register. The write
+# paths into those registers gain the same time.
+set port_registers {}
+foreach {inst pins} $macro_clocks {
+    set macro_arrival [clock_arrival [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set register [driving_register $iterm]
+        if {$register eq ""} continue
+        set name [$register getName]
+        if {![dict exists $port_registers $name] || [dict get $port_registers $name] > $macro_arrival} {
+            dict set port_registers $name $macro_arrival
+        }
+    }
+}
+set leaves {}
+dict for {name target} $port_registers {
+    set register [$block findInst $name]
+    if {![feeds_macros_only [[$register findITerm Q] getNet]]} continue
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![regexp {^(clkbuf|clkdly|clksplit|delaybuf)_} [$leaf getName]] || [string match clkbuf_macro_* [$leaf getName]]} continue
+    set key [$leaf getName]
+    if {![dict exists $leaves $key] || [dict get $leaves $key] > $target} {
+        dict set leaves $key $target
+    }
+}
+set registers [lindex [clock_sink_arrivals] 0]
+set latest [tcl::mathfunc::max {*}[dict values $registers]]
+set before $::delay_buffers
+dict for {name target} $leaves {
+    set leaf [$block findInst $name]
+    set sinks {}
+    set pure 1
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set sink [$iterm getInst]
+        if {![dict exists $port_registers [$sink getName]] || ![feeds_macros_only [[$sink findITerm Q] getNet]]} {
+            set pure 0
+        }
+        lappend sinks "[$sink getName]/CLK"
+    }
+    if {!$pure || [llength $sinks] == 0} continue
+    delay_leaf $leaf $sinks $target $latest $::env(CTS_PORT_DELAY_MAX)
+}
+puts "cts: [dict size $port_registers] registers drive macro inputs, [dict size $leaves] of their leaves, [expr {$::delay_buffers - $before}] delay buffers ahead of those that feed macros only"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

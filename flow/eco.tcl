@@ -78,9 +78,26 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
 }
 puts "eco: $sized buffers driving pins over the slew limit sized up, [llength $others] other drivers left: [lrange $others 0 9]"
+
+# Buffer the outputs of hold delay cells among the other drivers. Legalization put some of them in
+# the pin channel beyond their macro, and a delay cell cannot drive the route around the macro. The
+# hold repair below then restores what the faster edge at the macro pin takes from hold.
+set buffered 0
+foreach entry $others {
+    set inst [dict get $by_name [string map {\\ ""} [lindex $entry 0]]]
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_slew_$buffered
+    incr buffered
+}
+puts "eco: $buffered delay cells buffered at their outputs"
 report_check_types -max_slew -max_capacitance -violators
 
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence "sizeup,swap"
+# Repair setup with a margin for the reroute, which moved the worst path by 0.115 ns on the
+# delivered layout of flow 686659e
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
 
 # Repair hold on the scan paths as well. The functional mode holds scan_en low, but in shift the
 # same clk_core tree clocks them, and the first routed layout had a scan path short of hold there.

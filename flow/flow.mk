@@ -18,7 +18,7 @@ export UTILIZATION GROWTH CORE_WIDTH CORE_HEIGHT DIE_MARGIN PIN_CHANNEL BAND_HEI
 export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL SCAN_CHAINS PEAK_POWER_MW POWER_MARGIN
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
-export TIE_BAND TIE_SPAN CTS_DELAY_BUFFER CTS_GATE_TOLERANCE CTS_MACRO_LEAD CTS_FEED_REACH CTS_SKEW_TARGET CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export TIE_BAND TIE_SPAN CTS_DELAY_BUFFER CTS_GATE_TOLERANCE CTS_MACRO_LEAD CTS_FEED_REACH CTS_SKEW_TARGET CTS_LEAF_SLEW CTS_PORT_DELAY_MAX CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export GRT_ADJUSTMENTS GRT_SETUP_MARGIN GRT_SETUP_GATE GRT_HOLD_GATE FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUNDS
 
 FLOW_SDC := constraints/bfw_func.sdc
@@ -91,13 +91,13 @@ $(RUN_DIR)/7_place.key: $(RUN_DIR)/6_pdn.odb FORCE
 
 # 8 to 11 clock tree, routing and final views
 $(RUN_DIR)/8_cts.key: $(RUN_DIR)/7_place.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(TIE_BAND) $(TIE_SPAN) $(CTS_DELAY_BUFFER) $(CTS_GATE_TOLERANCE) $(CTS_MACRO_LEAD) $(CTS_FEED_REACH) $(CTS_SKEW_TARGET))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(TIE_BAND) $(TIE_SPAN) $(CTS_DELAY_BUFFER) $(CTS_GATE_TOLERANCE) $(CTS_MACRO_LEAD) $(CTS_FEED_REACH) $(CTS_SKEW_TARGET) $(CTS_LEAF_SLEW) $(CTS_PORT_DELAY_MAX))
 $(RUN_DIR)/8_repair.key: $(RUN_DIR)/8_cts.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/repair.tcl flow/clock_report.tcl $(SDC_FILES),$(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(RUN_DIR)/8_shift.key: $(RUN_DIR)/8_repair.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/shift.tcl $(SDC_FILES),$(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(RUN_DIR)/9_grt.key: $(RUN_DIR)/8_shift.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/grt.tcl flow/clock_report.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_GATE) $(GRT_HOLD_GATE) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/grt.tcl flow/clock_report.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_GATE) $(GRT_HOLD_GATE) $(GRT_SETUP_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(RUN_DIR)/10_drt.key: $(RUN_DIR)/9_grt.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/drt.tcl,$(FILL_CELLS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
 $(RUN_DIR)/11_final.key: $(RUN_DIR)/10_drt.odb FORCE
@@ -113,9 +113,9 @@ $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(RUN_DIR)/11_final.gds
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/bfw.toml -D layout=$(RUN_DIR) --only parasitics --out $(BUILD)/signoff/route > $(BUILD)/signoff/route.log 2>&1; \
 	tail -n 3 $(BUILD)/signoff/route.log; test -f $(ECO_SPEF_SLOW) -a -f $(ECO_SPEF_FAST)
-export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MACRO_SLEW ECO_ANTENNA_ROUNDS ECO_REPAIR
+export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MACRO_SLEW ECO_ANTENNA_ROUNDS ECO_REPAIR ECO_SETUP_MARGIN
 $(ECO_DIR)/10_drt.key: $(RUN_DIR)/11_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
-	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/layer_rc.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(ECO_ANTENNA_ROUNDS) $(ECO_MACRO_SLEW) $(ECO_REPAIR))
+	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/layer_rc.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(ECO_ANTENNA_ROUNDS) $(ECO_MACRO_SLEW) $(ECO_REPAIR) $(ECO_SETUP_MARGIN))
 $(ECO_DIR)/10_drt.odb: $(ECO_DIR)/10_drt.key
 	@start=$$(date +%s); \
 	$(OR_RUN) -log $(ECO_DIR)/12_eco.log flow/eco.tcl; status=$$?; \
