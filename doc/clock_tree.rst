@@ -66,7 +66,10 @@ clock gates, with a tree under each gate. ``pclk`` gets its own small tree behin
      - At 100 um the register tree was 17 buffers deep and its insertion delay 3.07 ns.
    * - Buffers
      - ``sg13g2_buf_16`` at the root, ``buf_4`` to ``buf_16`` below
-     -
+     - The tree builder takes ``buf_16`` at every level; the leaves are then sized down (below).
+   * - Leaf slew
+     - 0.10 ns at the slow corner (``CTS_LEAF_SLEW``)
+     - Leaves take the smallest of the tree's buffers that keeps their sinks within it.
    * - Dummy loads
      - None
      - The tree builder finds no layout for its dummy inverter with both corners loaded (CTS-0118).
@@ -79,6 +82,17 @@ other in the middle of the pin edge. The buffer is then fed from the register tr
 arrival. The macros need up to about 1.2 ns of input hold at the slow corner, and a lead within the
 specification's 0.2 ns eases that hold and the read path alike. Leaves near the west and east edges
 arrive late, so the nearest leaf alone would leave the macros up to 0.29 ns behind the mean.
+
+The tree builder gives every level ``sg13g2_buf_16``, leaves included: 45 um2 for at most eight
+registers within 60 um, and 1.8 points of utilization over the thousand leaves of the register
+tree. Once the tree is built, every leaf (a tree buffer that drives no other buffer) is sized to
+the smallest of ``sg13g2_buf_4``, ``buf_8`` and ``buf_16`` that keeps each of its sinks within
+0.10 ns of slew at the slow corner on the placement estimate, which left the sign-off limit of
+150 ps at the typical corner room for the routes' detours. The levels above keep their buffers: a
+trial that sized them too took 46,000 um2 off but added 0.42 ns of insertion delay on the
+estimate, against 0.2 ns of room under the specification's 3.0 ns. On the placed database of
+``46d72d5`` 1,448 leaves were sized down and the cell area at global route fell from 1,209,323 to
+1,165,485 um2 (``runs/clock_leaves.rst``).
 
 The gates' own tree arrives early, and the gated registers came out 0.4 ns ahead of the others,
 which cost that much setup on every path from the loader into the vector banks. Each gate is
@@ -96,6 +110,17 @@ unbuffered, and their case analysis is lifted in the flow's own session while re
 The tree builder gives the small ``pclk`` tree a single level, whose root drove 32 leaves. After
 the tree is built, every clock net over the fanout limit is split into groups of nearby loads, each
 behind an ``sg13g2_buf_8`` of its own.
+
+The registers that drive a macro's inputs (address, enables, write data and the BIST collar's) are
+kept apart in synthesis and sit beside their macro, and the covariance macros want up to 0.89 ns
+of hold at ``B_DIN`` at the slow corner. Where such a register's leaf arrives ahead of the macro's
+clock pin, hold repair has to make up the difference with delay cells in the pin channel. After the
+macros are fed, each leaf whose registers all feed macros only (and scan inputs) gets
+``sg13g2_buf_2`` delay buffers ahead of it, at most four (``CTS_PORT_DELAY_MAX``), until its
+earliest register is no earlier than the earliest of those macros' clock pins, and never past the
+latest register. The write paths into those registers gain the same time. Of the 954 such
+registers on the placed database of ``46d72d5`` most share a leaf with other registers, so only 29
+delay buffers went in and the hold delay cells fell from 2,124 to 2,037 at the repair stage.
 
 Timing is repaired in two sessions after the tree, because ``repair_design`` crashed (a segment
 fault in ``dbModITerm::getParent``) when it ran in the session that had edited the tree. Each reads
@@ -129,10 +154,13 @@ on Metal2 to Metal5 left none. Raising Metal2 to 65%, to push vertical wires up 
 350 overflows on Metal4 and Metal5 at the mouth of the upper west channels, so Metal2 stays at 25%.
 The detailed router then cleared the shorts and spacing on a crowded Metal2 in five passes.
 
-Timing is not repaired on the global routes, because each repair there reroutes its net at once
-and a single pass of ``repair_design`` had not ended after ten minutes. Antenna diodes
-(``sg13g2_antennanp``) are added on the global routes, and the routed block is repaired on
-extracted parasitics in the ECO stage.
+On the global routes, timing is repaired on the calibrated parasitics (``doc/flow.rst``): setup by
+sizing and pin swaps, then hold with ``scan_en`` free and a margin of 0.08 ns. Rebuffering is left
+out, because every new buffer reroutes its nets at once and a pass with it took over ten minutes.
+The resized and new cells are legalized and their nets routed again incrementally. Antenna diodes
+(``sg13g2_antennanp``) are then added on the global routes. The stage prints a gate for detailed
+routing (setup -0.10 ns, hold +0.08 ns, from the estimate's offsets against sign-off) and reports
+it without stopping the flow; the routed block is repaired on extracted parasitics in the ECO stage.
 
 Before detailed routing the rows are filled with plain ``sg13g2_fill_*`` cells, because the kit's
 decap cells break the Metal1 spacing rule. Detailed routing runs to zero violations or 64
@@ -148,14 +176,19 @@ for that corner. They are the sign-off tool's extraction of the routed layout (`
 --only parasitics`` into ``build/signoff/route/``), since the flow's own extraction read setup
 0.4 ns better at the slow corner. The fill is removed, and the buffers that drive pins
 over the slew limit, or macro inputs slower than 0.30 ns, are sized up in two passes, which keeps
-their routes. Setup is then repaired by sizing and pin swaps, and hold with ``scan_en`` free, so
-that the scan paths are repaired too. Cells that the repair did not touch are
-locked while the new and resized cells are legalized, the wires of every net on a changed cell are
-destroyed, and those nets are routed again incrementally. Note that the incremental route also
-reroutes the clock trunk, and has left two or three trunk nets in pieces with no marker from the
-router, so the sign-off run's opens check must be read after every ECO. The ECO takes the trunk's
-double-width rule off first, which did not stop the opens. The trunk nets stay under 0.2 pF, far
-under the 1.0 pF that one cut carries. Antenna repair and detailed routing are
+their routes. Hold delay cells among the remaining drivers of such pins get an ``sg13g2_buf_8`` at
+their output, since legalization put some of them in the pin channel beyond their macro, where a
+delay cell cannot drive the route around it. Setup is then repaired by sizing and pin swaps with a
+margin of 0.10 ns (``ECO_SETUP_MARGIN``), since the reroute moved the worst path by 0.115 ns on the
+delivered layout of flow ``686659e``, and hold with ``scan_en`` free and a margin of 0.08 ns
+(``HOLD_MARGIN``), so that the scan paths are repaired too and the buffered delay cells get their
+hold back. Cells that the repair did not touch are locked while the new and resized cells are
+legalized, the wires of every net on a changed cell are destroyed, and those nets are routed again
+incrementally. The clock trunk keeps its double-width rule, and its wires are destroyed and routed
+afresh with the touched nets: read back from the database, the detailed router's trunk wires show
+violations that it mends by partial rerouting, which had left trunk nets in pieces with no marker
+(``runs/eco_2.rst``). The trunk nets stay under 0.2 pF, far under the 1.0 pF that one cut carries.
+Antenna repair and detailed routing are
 repeated, up to six rounds, if the new wires break the rule, and the rows are filled again. The result is written to
 ``build/flow/eco/10_drt.odb``, where the final stage and the GDS stream then run as they do for the
 routed database. ``build/flow/eco/`` holds the delivered layout, which the sign-off configuration,

@@ -103,5 +103,7 @@ ECO_MACRO_SLEW := 0.30
 ECO_ANTENNA_ROUNDS := 6
 # Setup in the ECO, with room for the reroute of the touched nets
 ECO_SETUP_MARGIN := 0.10
+# Rounds of setup repair, each on the extraction read again
+ECO_SETUP_ROUNDS := 4
 # 0 runs the incremental route with no repair, to see what the route alone does
 ECO_REPAIR := 1

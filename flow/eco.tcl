@@ -79,6 +79,24 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts "eco: $sized buffers driving pins over the slew limit sized up, [llength $others] other drivers left: [lrange $others 0 9]"
 
+# Repair setup by sizing, in rounds, before any cell is added. The repair's timer drops the
+# extracted parasitics of every net on a cell that it resizes and then reads those nets as bare
+# pins: on the routed layout of flow 686659e one round took -0.236 ns to +0.003 ns by its own count,
+# while sign-off read -0.179 ns on the same cells. The extraction is read again after each round,
+# which still holds for resized cells, since their nets and routes stay, so the next round starts
+# from the true slack. Pin swaps are left out, because they move nets to pins that the extraction
+# does not name.
+for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts "eco: setup round $round from [format %.3f $slack] ns"
+    if {$slack >= $::env(ECO_SETUP_MARGIN) || ($round > 1 && $slack <= $last + 0.001)} break
+    set last $slack
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup"
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
+report_worst_slack -max -digits 3
+
 # Buffer the outputs of hold delay cells among the other drivers. Legalization put some of them in
 # the pin channel beyond their macro, and a delay cell cannot drive the route around the macro. The
 # hold repair below then restores what the faster edge at the macro pin takes from hold.
@@ -93,11 +111,36 @@ foreach entry $others {
     incr buffered
 }
 puts "eco: $buffered delay cells buffered at their outputs"
+
+# Size up the drivers over the capacitance limit, one drive strength a pass. Placement buffers on
+# the covariance address and BIST address nets reach the registers of two macros at a time, and
+# their routes detour around the macros (place30155, an sg13g2_buf_1 on 1,726 um of wire: 400 fF
+# against its 300). A trial that put a buffer at each far group of loads left the weak driver on
+# a longer route (2,141 um) and its new loads at 2.7 ns of slew.
+set cap_sized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set cap_pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            dict set cap_pins $pin 1
+        }
+    }
+    if {[dict size $cap_pins] == 0} break
+    foreach name [dict keys $cap_pins] {
+        set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+        if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base strength]} continue
+        set stronger [[ord::get_db] findMaster ${base}_[expr {2 * $strength}]]
+        if {$stronger eq "NULL" || [lsearch -exact $::env(DONT_USE) [$stronger getName]] >= 0} continue
+        $inst swapMaster $stronger
+        incr cap_sized
+    }
+}
+puts "eco: $cap_sized drive steps on drivers over the capacitance limit"
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair setup with a margin for the reroute, which moved the worst path by 0.115 ns on the
-# delivered layout of flow 686659e
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
 
 # Repair hold on the scan paths as well. The functional mode holds scan_en low, but in shift the
 # same clk_core tree clocks them, and the first routed layout had a scan path short of hold there.
