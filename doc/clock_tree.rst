@@ -176,13 +176,28 @@ for that corner. They are the sign-off tool's extraction of the routed layout (`
 --only parasitics`` into ``build/signoff/route/``), since the flow's own extraction read setup
 0.4 ns better at the slow corner. The fill is removed, and the buffers that drive pins
 over the slew limit, or macro inputs slower than 0.30 ns, are sized up in two passes, which keeps
-their routes. Hold delay cells among the remaining drivers of such pins get an ``sg13g2_buf_8`` at
-their output, since legalization put some of them in the pin channel beyond their macro, where a
-delay cell cannot drive the route around it. Setup is then repaired by sizing and pin swaps with a
-margin of 0.10 ns (``ECO_SETUP_MARGIN``), since the reroute moved the worst path by 0.115 ns on the
-delivered layout of flow ``686659e``, and hold with ``scan_en`` free and a margin of 0.08 ns
-(``HOLD_MARGIN``), so that the scan paths are repaired too and the buffered delay cells get their
-hold back. Cells that the repair did not touch are locked while the new and resized cells are
+their routes. Setup is then repaired by sizing, with a margin of 0.10 ns (``ECO_SETUP_MARGIN``),
+in up to four rounds (``ECO_SETUP_ROUNDS``). The repair's timer drops the extracted parasitics of
+every net on a cell that it resizes and reads those nets as bare pins: on the routed layout of
+flow ``686659e`` one round took -0.236 ns to -0.031 ns by its own count, and the extraction read
+again gave -0.115 ns (``runs/eco_4.rst``). Each round therefore starts from the extraction read
+again, which still holds for resized cells, since their nets and routes stay. Pin swaps are
+turned off (``-skip_pin_swap``): with the sequence naming sizing alone, the repair still swapped
+the inputs of 12 cells in a later phase, and the extraction read again then named the old pins on
+200 connections (STA-1651), which made the next round's timing optimistic. Hold delay
+cells among the remaining drivers of slow pins then get an ``sg13g2_buf_8`` at their output,
+since legalization put some of them in the pin channel beyond their macro, where a delay cell
+cannot drive the route around it. Before the setup rounds, register clock pins slower than 0.16 ns
+at the slow corner (``ECO_CLOCK_SLEW``; sign-off allows 150 ps at the typical corner) get their
+tree buffer stepped up, to ``sg13g2_buf_16`` at most, and a pin still over gets an
+``sg13g2_buf_8`` of its own beside it: a register on a tree net that detours around a west macro
+(``clknet_8_64``, 1,077 um of wire) read 217 ps at the typical corner, which the tree stage's
+placement estimate does not see. Drivers over their Liberty capacitance limit step up one drive
+strength a pass, up to three: placement buffers (``sg13g2_buf_1``, 300 fF) on the covariance
+address nets reach the registers of two macros on routes that detour around the macros. Hold is
+repaired last, with ``scan_en`` free and a margin of 0.08 ns (``HOLD_MARGIN``), so that the scan
+paths are repaired too and the buffered delay cells get their hold back. Cells that the repair
+did not touch are locked while the new and resized cells are
 legalized, the wires of every net on a changed cell are destroyed, and those nets are routed again
 incrementally. The clock trunk keeps its double-width rule, and its wires are destroyed and routed
 afresh with the touched nets: read back from the database, the detailed router's trunk wires show

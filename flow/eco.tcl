@@ -79,6 +79,47 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts "eco: $sized buffers driving pins over the slew limit sized up, [llength $others] other drivers left: [lrange $others 0 9]"
 
+# Register clock pins over the target at the slow corner. Sign-off holds clock pins to 150 ps at
+# the typical corner, and a register on a tree net that detours around a macro read 217 ps there
+# (clknet_8_64, 1,077 um of wire). The tree stage sizes leaves on the placement estimate, which
+# does not see such detours. The driver of each such pin steps up one strength a pass, up to
+# sg13g2_buf_16, and a pin still over the target then gets an sg13g2_buf_8 of its own beside it.
+proc slow_clock_pins {target} {
+    set over {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock==1 && direction==input"] {
+        if {![string match sg13g2_sdfrbp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $target} {
+            lappend over $pin
+        }
+    }
+    return $over
+}
+set clock_sized 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set drivers {}
+    foreach pin [slow_clock_pins $::env(ECO_CLOCK_SLEW)] {
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    dict for {name cell} $drivers {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength] || $strength >= 16} continue
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {2 * $strength}]]
+        incr clock_sized
+    }
+}
+set clock_buffered 0
+foreach pin [slow_clock_pins $::env(ECO_CLOCK_SLEW)] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_clk_$clock_buffered
+    incr clock_buffered
+}
+puts "eco: $clock_sized clock buffers sized up, $clock_buffered register clock pins buffered"
+
 # Repair setup by sizing, in rounds, before any cell is added. The repair's timer drops the
 # extracted parasitics of every net on a cell that it resizes and then reads those nets as bare
 # pins: on the routed layout of flow 686659e one round took -0.236 ns to +0.003 ns by its own count,
@@ -91,7 +132,7 @@ for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
     puts "eco: setup round $round from [format %.3f $slack] ns"
     if {$slack >= $::env(ECO_SETUP_MARGIN) || ($round > 1 && $slack <= $last + 0.001)} break
     set last $slack
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup" -skip_pin_swap
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
 }
