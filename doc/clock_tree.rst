@@ -194,7 +194,11 @@ tree buffer stepped up, to ``sg13g2_buf_16`` at most, and a pin still over gets 
 (``clknet_8_64``, 1,077 um of wire) read 217 ps at the typical corner, which the tree stage's
 placement estimate does not see. Drivers over their Liberty capacitance limit step up one drive
 strength a pass, up to three: placement buffers (``sg13g2_buf_1``, 300 fF) on the covariance
-address nets reach the registers of two macros on routes that detour around the macros. Hold is
+address nets reach the registers of two macros on routes that detour around the macros. A step
+that puts the stepped cell's own driver over its limit is taken back, and the test enables are
+freed for these passes, since the shift mode times their fanout buffers. A macro output still
+over its 64 fF, which drives its capture register up to 250 um across the pin channel, gets an
+``sg13g2_buf_2`` beside the pin. Hold is
 repaired last, with ``scan_en`` free and a margin of 0.08 ns (``HOLD_MARGIN``), so that the scan
 paths are repaired too and the buffered delay cells get their hold back. Cells that the repair
 did not touch are locked while the new and resized cells are

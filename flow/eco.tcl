@@ -158,28 +158,67 @@ puts "eco: $buffered delay cells buffered at their outputs"
 # their routes detour around the macros (place30155, an sg13g2_buf_1 on 1,726 um of wire: 400 fF
 # against its 300). A trial that put a buffer at each far group of loads left the weak driver on
 # a longer route (2,141 um) and its new loads at 2.7 ns of slew.
-set cap_sized 0
-for {set pass 1} {$pass <= 3} {incr pass} {
+# A step that puts the stepped cell's own driver over its limit is taken back: in a trial the
+# larger input pins put five macro data outputs over their 64 fF. The test enables are freed
+# for these passes, since the shift mode times their fanout buffers.
+proc capacitance_violators {} {
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators
     set report [sta::redirect_string_end]
-    set cap_pins {}
+    set pins {}
     foreach line [split $report "\n"] {
         if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-            dict set cap_pins $pin 1
+            dict set pins $pin 1
         }
     }
-    if {[dict size $cap_pins] == 0} break
+    return $pins
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set cap_sized 0
+set cap_undone 0
+set cap_pins [capacitance_violators]
+for {set pass 1} {$pass <= 3 && [dict size $cap_pins] > 0} {incr pass} {
+    set stepped {}
     foreach name [dict keys $cap_pins] {
         set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
         if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base strength]} continue
         set stronger [[ord::get_db] findMaster ${base}_[expr {2 * $strength}]]
         if {$stronger eq "NULL" || [lsearch -exact $::env(DONT_USE) [$stronger getName]] >= 0} continue
+        dict set stepped [$inst getName] [list $inst [$inst getMaster]]
         $inst swapMaster $stronger
         incr cap_sized
     }
+    set after [capacitance_violators]
+    foreach name [dict keys $after] {
+        if {[dict exists $cap_pins $name]} continue
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"] {
+            set inst_name [[[sta::sta_to_db_pin $load] getInst] getName]
+            if {![dict exists $stepped $inst_name]} continue
+            lassign [dict get $stepped $inst_name] inst master
+            $inst swapMaster $master
+            dict unset stepped $inst_name
+            incr cap_sized -1
+            incr cap_undone
+        }
+    }
+    set cap_pins [capacitance_violators]
 }
-puts "eco: $cap_sized drive steps on drivers over the capacitance limit"
+
+# A macro output over its limit (64 fF) drives its capture register across the pin channel, up to
+# 250 um away. It gets an sg13g2_buf_2 beside the pin, which drives the rest of the net.
+set out_buffered 0
+foreach name [dict keys $cap_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_pins $name]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_out_$out_buffered
+    incr out_buffered
+}
+set cap_pins [capacitance_violators]
+source $::env(FLOW_SDC)
+puts "eco: $cap_sized drive steps on drivers over the capacitance limit, $cap_undone taken back, $out_buffered macro outputs buffered, [dict size $cap_pins] drivers left over"
+report_worst_slack -max -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 
