@@ -105,6 +105,8 @@ ECO_ANTENNA_ROUNDS := 6
 ECO_SETUP_MARGIN := 0.10
 # Rounds of setup repair, each on the extraction read again
 ECO_SETUP_ROUNDS := 4
+# Clock delay buffers at most ahead of a register that sizing leaves short of setup
+ECO_SKEW_BUFFERS := 3
 # Register clock pins slower than this at the slow corner get a stronger driver (sign-off: 150 ps at typical)
 ECO_CLOCK_SLEW := 0.16
 # 0 runs the incremental route with no repair, to see what the route alone does

@@ -1,5 +1,6 @@
 # Timing ECO on the routed bfw
 source flow/common.tcl
+source flow/clock_report.tcl
 load_stage 11_final
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -39,6 +40,7 @@ foreach inst [$block getInsts] {
     dict set by_name [string map {\\ ""} [$inst getName]] $inst
 }
 set sized 0
+set stepped 0
 set others {}
 for {set pass 1} {$pass <= 2} {incr pass} {
     sta::redirect_string_begin
@@ -70,6 +72,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set inst [dict get $by_name [string map {\\ ""} $name]]
         set master [[$inst getMaster] getName]
         if {![regexp {^sg13g2_buf_(\d+)$} $master -> strength] || $strength >= 16} {
+            # Other cells step up one drive strength a pass: a gate (sg13g2_nor2b_1) drove a macro's
+            # BIST enable at 0.71 ns of slew against 0.595
+            if {![string match sg13g2_dlygate* $master] && [regexp {^(.*)_(\d+)$} $master -> base strength]} {
+                set stronger [[ord::get_db] findMaster ${base}_[expr {2 * $strength}]]
+                if {$stronger ne "NULL" && [lsearch -exact $::env(DONT_USE) [$stronger getName]] < 0} {
+                    $inst swapMaster $stronger
+                    incr stepped
+                    continue
+                }
+            }
             lappend others "$name ($master)"
             continue
         }
@@ -77,7 +89,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         incr sized
     }
 }
-puts "eco: $sized buffers driving pins over the slew limit sized up, [llength $others] other drivers left: [lrange $others 0 9]"
+puts "eco: $sized buffers and $stepped other cells driving pins over the slew limit sized up, [llength $others] other drivers left: [lrange $others 0 9]"
 
 # Register clock pins over the target at the slow corner. Sign-off holds clock pins to 150 ps at
 # the typical corner, and a register on a tree net that detours around a macro read 217 ps there
@@ -136,6 +148,52 @@ for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
 }
+report_worst_slack -max -digits 3
+
+# Useful skew at the endpoints that sizing leaves short. A register whose data input still misses
+# setup gets an sg13g2_buf_2 ahead of its clock pin, one at a time up to ECO_SKEW_BUFFERS, while its
+# data slack is under the margin, the paths that it launches keep the margin, and its clock
+# arrives no later than the latest register's. The covariance write registers at the west macros
+# miss on a route across the die, and launch only into their macro.
+set arrivals [dict values [lindex [clock_sink_arrivals] 0]]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set skewed 0
+set skew_buffers 0
+foreach pathend [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+    set endpoint [get_property $pathend endpoint]
+    set cell [get_cells -of_objects $endpoint]
+    if {![string match sg13g2_sdfrbp* [get_property $cell ref_name]]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [$inst findITerm CLK]
+    set added 0
+    while {$added < $::env(ECO_SKEW_BUFFERS)} {
+        if {[get_property $endpoint slack_max] >= $::env(ECO_SETUP_MARGIN)} break
+        set launch [lindex [find_timing_paths -from $cell -path_delay max -group_path_count 1] 0]
+        if {$launch ne "" && [get_property $launch slack] < 2 * $::env(ECO_SETUP_MARGIN)} break
+        lassign [$clock_pin getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins -of_objects $cell -filter "is_clock==1"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_skew_$skew_buffers
+        incr skew_buffers
+        incr added
+        set arrival [clock_arrival [get_pins -of_objects $cell -filter "is_clock==1"]]
+        if {$arrival eq "" || $arrival > $latest} {
+            set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+            set net [$clock_pin getNet]
+            set upper [[$buffer findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $upper
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr skew_buffers -1
+            incr added -1
+            break
+        }
+    }
+    if {$added > 0} {
+        incr skewed
+    }
+}
+puts "eco: $skew_buffers clock delay buffers ahead of $skewed registers short of setup"
 report_worst_slack -max -digits 3
 
 # Buffer the outputs of hold delay cells among the other drivers. Legalization put some of them in
