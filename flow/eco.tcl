@@ -95,7 +95,8 @@ puts "eco: $sized buffers and $stepped other cells driving pins over the slew li
 # the typical corner, and a register on a tree net that detours around a macro read 217 ps there
 # (clknet_8_64, 1,077 um of wire). The tree stage sizes leaves on the placement estimate, which
 # does not see such detours. The driver of each such pin steps up one strength a pass, up to
-# sg13g2_buf_16, and a pin still over the target then gets an sg13g2_buf_8 of its own beside it.
+# sg13g2_buf_16, and a pin still over the target gets an sg13g2_buf_8 of its own beside it after
+# the setup rounds.
 proc slow_clock_pins {target} {
     set over {}
     foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock==1 && direction==input"] {
@@ -123,14 +124,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         incr clock_sized
     }
 }
-set clock_buffered 0
-foreach pin [slow_clock_pins $::env(ECO_CLOCK_SLEW)] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_clk_$clock_buffered
-    incr clock_buffered
-}
-puts "eco: $clock_sized clock buffers sized up, $clock_buffered register clock pins buffered"
+puts "eco: $clock_sized clock buffers sized up"
 
 # Repair setup by sizing, in rounds, before any cell is added. The repair's timer drops the
 # extracted parasitics of every net on a cell that it resizes and then reads those nets as bare
@@ -195,6 +189,18 @@ foreach pathend [find_timing_paths -path_delay max -group_path_count 100 -endpoi
 }
 puts "eco: $skew_buffers clock delay buffers ahead of $skewed registers short of setup"
 report_worst_slack -max -digits 3
+
+# Register clock pins still over the target get an sg13g2_buf_8 of their own. This comes after the
+# setup rounds and the useful skew, since the extraction read again does not name the moved pins,
+# and a session that timed clock arrivals after such a reading stopped with a segmentation fault.
+set clock_buffered 0
+foreach pin [slow_clock_pins $::env(ECO_CLOCK_SLEW)] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_clk_$clock_buffered
+    incr clock_buffered
+}
+puts "eco: $clock_buffered register clock pins buffered"
 
 # Buffer the outputs of hold delay cells among the other drivers. Legalization put some of them in
 # the pin channel beyond their macro, and a delay cell cannot drive the route around the macro. The
