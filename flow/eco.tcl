@@ -153,8 +153,12 @@ set arrivals [dict values [lindex [clock_sink_arrivals] 0]]
 set latest [tcl::mathfunc::max {*}$arrivals]
 set skewed 0
 set skew_buffers 0
+# The path ends are read before any change, since a new cell leaves them dangling
+set endpoints {}
 foreach pathend [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
-    set endpoint [get_property $pathend endpoint]
+    lappend endpoints [get_property $pathend endpoint]
+}
+foreach endpoint $endpoints {
     set cell [get_cells -of_objects $endpoint]
     if {![string match sg13g2_sdfrbp* [get_property $cell ref_name]]} continue
     set inst [sta::sta_to_db_inst $cell]
