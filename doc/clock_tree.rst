@@ -174,44 +174,58 @@ Timing ECO
 The routed database is repaired once more on extracted parasitics, with each corner's SPEF read
 for that corner. They are the sign-off tool's extraction of the routed layout (``signoff run
 --only parasitics`` into ``build/signoff/route/``), since the flow's own extraction read setup
-0.4 ns better at the slow corner. The fill is removed, and the buffers that drive pins
-over the slew limit, or macro inputs slower than 0.30 ns, are sized up in two passes, which keeps
-their routes. Setup is then repaired by sizing, with a margin of 0.10 ns (``ECO_SETUP_MARGIN``),
-in up to four rounds (``ECO_SETUP_ROUNDS``). The repair's timer drops the extracted parasitics of
-every net on a cell that it resizes and reads those nets as bare pins: on the routed layout of
-flow ``686659e`` one round took -0.236 ns to -0.031 ns by its own count, and the extraction read
-again gave -0.115 ns (``runs/eco_4.rst``). Each round therefore starts from the extraction read
-again, which still holds for resized cells, since their nets and routes stay. Pin swaps are
-turned off (``-skip_pin_swap``): with the sequence naming sizing alone, the repair still swapped
-the inputs of 12 cells in a later phase, and the extraction read again then named the old pins on
-200 connections (STA-1651), which made the next round's timing optimistic. Hold delay
-cells among the remaining drivers of slow pins then get an ``sg13g2_buf_8`` at their output,
-since legalization put some of them in the pin channel beyond their macro, where a delay cell
-cannot drive the route around it. Before the setup rounds, register clock pins slower than 0.16 ns
-at the slow corner (``ECO_CLOCK_SLEW``; sign-off allows 150 ps at the typical corner) get their
-tree buffer stepped up, to ``sg13g2_buf_16`` at most, and a pin still over gets an
-``sg13g2_buf_8`` of its own beside it: a register on a tree net that detours around a west macro
-(``clknet_8_64``, 1,077 um of wire) read 217 ps at the typical corner, which the tree stage's
-placement estimate does not see. Drivers over their Liberty capacitance limit step up one drive
-strength a pass, up to three: placement buffers (``sg13g2_buf_1``, 300 fF) on the covariance
-address nets reach the registers of two macros on routes that detour around the macros. A step
-that puts the stepped cell's own driver over its limit is taken back, and the test enables are
-freed for these passes, since the shift mode times their fanout buffers. A macro output still
-over its 64 fF, which drives its capture register up to 250 um across the pin channel, gets an
-``sg13g2_buf_2`` beside the pin. Hold is
-repaired last, with ``scan_en`` free and a margin of 0.08 ns (``HOLD_MARGIN``), so that the scan
-paths are repaired too and the buffered delay cells get their hold back. Cells that the repair
-did not touch are locked while the new and resized cells are
-legalized, the wires of every net on a changed cell are destroyed, and those nets are routed again
-incrementally. The clock trunk keeps its double-width rule, and its wires are destroyed and routed
-afresh with the touched nets: read back from the database, the detailed router's trunk wires show
-violations that it mends by partial rerouting, which had left trunk nets in pieces with no marker
+0.4 ns better at the slow corner. With the fill removed, the ECO takes these steps in order
+(the trials behind them are in ``runs/eco_4.rst``):
+
+1. Drivers of pins over the slew limit, and of macro inputs slower than 0.30 ns, are sized up in
+   two passes, which keeps their routes. Buffers go to ``sg13g2_buf_8`` or ``buf_16``, other
+   gates one drive strength a pass (an ``sg13g2_nor2b_1`` drove a macro's BIST enable at 0.71 ns
+   against 0.595).
+2. The tree buffers that drive register clock pins slower than 0.16 ns at the slow corner
+   (``ECO_CLOCK_SLEW``; sign-off allows 150 ps at the typical corner) are stepped up, to
+   ``sg13g2_buf_16`` at most. The tree stage sizes leaves on the placement estimate, which does not
+   see a route that detours around a macro (``clknet_8_64``, 1,077 um of wire, 217 ps at the
+   typical corner).
+3. Setup is repaired by sizing alone, with a margin of 0.10 ns (``ECO_SETUP_MARGIN``), in up to four
+   rounds (``ECO_SETUP_ROUNDS``). The repair's timer drops the extracted parasitics of every net on
+   a cell that it resizes and reads those nets as bare pins: on the routed layout of flow
+   ``686659e`` one round took -0.236 ns to -0.031 ns by its own count, and the extraction read again
+   gave -0.115 ns. Each round therefore starts from the extraction read again, which still holds for
+   resized cells, since their nets and routes stay. Pin swaps are turned off (``-skip_pin_swap``),
+   since the extraction names the old pins of a swapped cell (STA-1651) and the next round then
+   reads those nets as bare pins.
+4. A register whose data input still misses setup gets an ``sg13g2_buf_2`` ahead of its clock pin,
+   up to three (``ECO_SKEW_BUFFERS``), while the paths that it launches keep twice the margin and
+   its clock arrives no later than the latest register's. The covariance write registers at the
+   west macros miss on a route across the die and launch only into their macro, which has time to
+   spare. The short endpoints are read before the first buffer goes in, since a new cell leaves the
+   timer's path ends dangling (a segmentation fault in ``sta::Path::vertex``).
+5. Register clock pins still over 0.16 ns get an ``sg13g2_buf_8`` of their own beside them. This
+   comes after the extraction has been read for the last time, because it does not name the moved
+   pin.
+6. Hold delay cells among the drivers of slow pins get an ``sg13g2_buf_8`` at their output, since
+   legalization put some of them in the pin channel beyond their macro, where a delay cell cannot
+   drive the route around it.
+7. Drivers over their Liberty capacitance limit step up one drive strength a pass, up to three.
+   Placement buffers (``sg13g2_buf_1``, 300 fF) on the covariance address nets reach the registers
+   of two macros on routes that detour around the macros. A step that puts the stepped cell's own
+   driver over its limit is taken back, and the test enables are freed for these passes, since the
+   shift mode times their fanout buffers. A macro output still over its 64 fF, which drives its
+   capture register up to 250 um across the pin channel, gets an ``sg13g2_buf_2`` beside the pin.
+8. Hold is repaired with ``scan_en`` free and a margin of 0.08 ns (``HOLD_MARGIN``), so that the
+   scan paths are repaired too and the buffered delay cells get their hold back.
+
+Cells that the repair did not touch are locked while the new and resized cells are legalized, the
+wires of every net on a changed cell are destroyed, and those nets are routed again incrementally.
+The clock trunk keeps its double-width rule, and its wires are destroyed and routed afresh with the
+touched nets: read back from the database, the detailed router's trunk wires show violations that
+it mends by partial rerouting, which had left trunk nets in pieces with no marker
 (``runs/eco_2.rst``). The trunk nets stay under 0.2 pF, far under the 1.0 pF that one cut carries.
-Antenna repair and detailed routing are
-repeated, up to six rounds, if the new wires break the rule, and the rows are filled again. The result is written to
-``build/flow/eco/10_drt.odb``, where the final stage and the GDS stream then run as they do for the
-routed database. ``build/flow/eco/`` holds the delivered layout, which the sign-off configuration,
-the pictures, the views and the project's own checks read.
+Antenna repair and detailed routing are repeated, up to six rounds, if the new wires break the
+rule, and the rows are filled again. The result is written to ``build/flow/eco/10_drt.odb``, where
+the final stage and the GDS stream then run as they do for the routed database.
+``build/flow/eco/`` holds the delivered layout, which the sign-off configuration, the pictures, the
+views and the project's own checks read.
 
 Final views
 -----------

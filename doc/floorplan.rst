@@ -79,24 +79,31 @@ grid, which gives margins of 20.16 um west and east and 22.68 um south and north
    * - Quantity
      - At RTL freeze (``d80b1a4``)
      - Third routed pass (:doc:`../runs/signoff_5`)
+     - Delivered layout (:doc:`../runs/signoff_6`)
    * - Synthesized standard cells
      - 56,788 cells, 790,505 um2
      - 58,017 cells, 835,150 um2
+     - the same
    * - Added by scan replacement
      - 7,021 flops, 101,911 um2
      - 7,877 flops, 114,336 um2
+     - the same
    * - Macros
+     - 1,341,561 um2
      - 1,341,561 um2
      - 1,341,561 um2
    * - Core
      - 2,612.64 x 2,010.96 um (5.25 mm2)
      - the same
+     - the same
    * - Die
      - 2,652.96 x 2,056.32 um
+     - the same
      - the same
    * - Final utilization
      - 46.4% routed, 46.6% after the timing ECO
      - 48.6% routed, 48.64% after the timing ECO, over the limit
+     - 47.7% routed, 47.89% after the timing ECO, with the clock leaves sized to their load
 
 The height must hold the macro columns (6 x 136.97 um plus three 80 um channels), the 300 um band
 and the weight macros (118.78 um), 1,480.6 um in all, and the floorplan stage stops if it does not.

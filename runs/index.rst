@@ -158,3 +158,33 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,213,970
      - 48.64%
+   * - :doc:`clock_leaves`
+     - ``a865f20``
+     - Global route, clock leaves sized to their load (tree stage onward on the placed database of ``46d72d5``)
+     - -0.185 (calibrated estimate)
+     - -0.290
+     - +0.079 (calibrated estimate)
+     - 0
+     - n/a
+     - 1,165,485
+     - 47.7%
+   * - :doc:`eco_4`
+     - ``a865f20`` to ``fe750ed``
+     - Six ECO versions on the routed layout of :doc:`route_3`, partial sign-off of each
+     - -0.179 to -0.218 (sign-off)
+     - n/a
+     - +0.041 to +0.054 (sign-off)
+     - n/a
+     - 0 router markers
+     - as :doc:`route_3`, plus up to 460 new or resized cells
+     - 48.6%
+   * - :doc:`signoff_6`
+     - ``05381c9`` (routed layout, clean checkout), ``ee54ff3`` (ECO)
+     - Whole sign-off after the ECO, fourth layout
+     - -0.005
+     - -0.008
+     - +0.035
+     - 0
+     - 0
+     - 1,174,400
+     - 47.89%

@@ -11,11 +11,19 @@ level `bfw`, with 14 SRAM macros.
 
 ## Status
 
-Not signed off, and no release has been made: the release run fails on the same items (`runs/release_1.rst`). The figures below come from the flow of commit
-`686659e` and its delivered layout (`build/flow/eco`): the third routed pass (`runs/route_3.rst`),
-its timing ECO (`runs/eco_3.rst`) and `make signoff` on it (`runs/signoff_5.rst`), whose sign-off
-run gave `SIGNOFF FAIL bfw (not signed off): 26 passed; failed: clocks; open: slack, electrical`
-and recorded `runs/signoff.csv`. Every open item stands in `signoff/pending` with its figure.
+Not signed off, and no release has been made. The figures below come from the delivered layout
+of `runs/signoff_6.rst` (`build/flow/eco`): the routed layout that a `make signoff` built from a
+clean checkout of `05381c9` with no `build/` folder, and the timing ECO of `ee54ff3` on it. The
+whole sign-off run on that layout, with `--record`, gave
+`SIGNOFF OPEN bfw (not signed off): 26 passed; open: slack, electrical`. Two items stay open in
+`signoff/pending`: setup misses by 5 ps at two endpoints, and one reset buffer drives 318.6 fF
+against its 300 fF. Every other check passes, clock slew and utilization included.
+
+The build was not one `make signoff` of one commit. The checkout was moved forward twice while it
+ran, and the ECO was then run again from a copy of its stages in a second folder with a later
+`flow/eco.tcl`. Each move changed only the ECO script, the documents or the pending list, so make
+ran again only the ECO and what follows (`runs/signoff_6.rst` gives each step). A whole `make
+signoff` of the current commit from a clean checkout has not been run.
 
 The RTL was frozen at commit `d80b1a4` with the outline that the locked limits now hold (die
 2,652.96 x 2,056.32 um, core 2,612.64 x 2,010.96 um). Two changes followed, each with its reason:
@@ -24,35 +32,29 @@ capacitance and slew misses of `runs/signoff_4.rst`), and the covariance group s
 flag are registered per component (`46d72d5`, from the path analysis in `runs/cov_path.rst`). The
 flow takes the outline as fixed and no longer derives it from the synthesized area.
 
-A `make signoff` from a clean checkout of `46d72d5` reached the routed GDS in 67 minutes and
-stopped at the ECO's extraction step, which wrote into a folder that a clean checkout lacks. That
-is fixed (`6c9228f`), and the delivered layout was built by make from that run's placed database
-with the later flow. A whole `make signoff` from a clean checkout of the current commit has not
-been run.
-
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup slack, slow corner, every mode | 0 ns or more | -0.184 ns, 9 endpoints in `func` and `bist` (power-iteration loader, covariance write registers at the west macros) | `runs/signoff_5.rst` | open |
-| Hold slack, every corner and mode | 0 ns or more | +0.024 ns (`shift`, fast) | `runs/signoff_5.rst` | met |
-| Slew, capacitance, fanout | Liberty's and 8 | 34 slew pins at slow and 17 at fast (macro inputs behind hold delay cells), 24 capacitance pins (worst 400.5 fF), fanout met | `runs/signoff_5.rst` | open |
-| Clock slew | 150 ps at the typical corner | 217 ps at one register | `runs/signoff_5.rst` | open |
-| LVS, routing, antenna | clean | clean | `runs/signoff_5.rst` | met |
-| DRC | no marker | 0 | `runs/signoff_5.rst` | met |
-| Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | `runs/signoff_5.rst` (bench `workload`) | met |
-| Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | `runs/signoff_5.rst` (bench `workload`) | met |
+| Setup slack, slow corner, every mode | 0 ns or more | -0.005 ns, 2 endpoints in `func` and `bist` (covariance write register `g_bank[4].b_din[17]`, read capture `cov_rd_data[318]`) | `runs/signoff_6.rst` | open |
+| Hold slack, every corner and mode | 0 ns or more | +0.035 ns (`shift`, fast) | `runs/signoff_6.rst` | met |
+| Slew, capacitance, fanout | Liberty's and 8 | no slew pin over; 1 capacitance pin (reset buffer `place26725`, 318.6 fF against 300); fanout met | `runs/signoff_6.rst` | open |
+| Clock slew | 150 ps at the typical corner | 79 ps worst | `runs/signoff_6.rst` | met |
+| LVS, routing, antenna | clean | clean | `runs/signoff_6.rst` | met |
+| DRC | no marker | 0 | `runs/signoff_6.rst` | met |
+| Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | `runs/signoff_6.rst` (bench `workload`) | met |
+| Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | `runs/signoff_6.rst` (bench `workload`) | met |
 | Iterate phase for 256 slots | 16,000 cycles or fewer | 15,551 cycles | unit test `tb_pi_engine` | met |
-| clk_core skew over every sink | 0.6 ns or less | 0.487 ns slow, 0.329 typical, 0.224 fast | `runs/signoff_5.rst` | met |
-| clk_core insertion delay | 3.0 ns or less | 2.801 ns | `runs/signoff_5.rst` | met |
-| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.074 ns | `runs/signoff_5.rst` | met |
-| Die area | 5,455,400 um2 or less | 5,455,335 um2 | `runs/signoff_5.rst` | met |
-| Utilization of the final layout | 48% or less | 48.64% | `runs/signoff_5.rst` | open |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.546% VDD, 0.556% VSS at 121.0 mW | `runs/signoff_5.rst` | met |
-| Supply electromigration at 1.25 times | under 50% of each DC limit | 28.4% worst wire (Metal1), 8.4% worst via (TopVia2) | `runs/signoff_5.rst` | met |
-| Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.6% worst (one Via1 cut) | `runs/signoff_5.rst` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_5.rst` | met |
-| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass with zero delays; with the layout's delays see `runs/sims_1.rst` | `runs/signoff_5.rst` | met |
-| Synthesized cells | 64,000 or fewer (planned about 32,000) | 58,023 | `runs/signoff_5.rst` | met, over plan |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5% and 98.9%; 30 of 30 and 16 of 20 | `runs/signoff_5.rst` | met |
+| clk_core skew over every sink | 0.6 ns or less | 0.479 ns slow, 0.347 typical, 0.288 fast | `runs/signoff_6.rst` | met |
+| clk_core insertion delay | 3.0 ns or less | 2.903 ns | `runs/signoff_6.rst` | met |
+| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.141 ns | `runs/signoff_6.rst` | met |
+| Die area | 5,455,400 um2 or less | 5,455,335 um2 | `runs/signoff_6.rst` | met |
+| Utilization of the final layout | 48% or less | 47.89% | `runs/signoff_6.rst` | met |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.468% VDD, 0.477% VSS at 102.8 mW | `runs/signoff_6.rst` | met |
+| Supply electromigration at 1.25 times | under 50% of each DC limit | 21.2% worst wire (Metal1), 7.1% worst via (TopVia2) | `runs/signoff_6.rst` | met |
+| Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.6% worst (one Via1 cut) | `runs/signoff_6.rst` | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_6.rst` | met |
+| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | SCANBIST | `runs/signoff_6.rst` | met |
+| Synthesized cells | 64,000 or fewer (planned about 32,000) | 58,023 | `runs/signoff_6.rst` | met, over plan |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5% and 98.9%; 30 of 30 and 16 of 20 | `runs/signoff_6.rst` | met |
 
 The cell count is 81% over the planned 32,000, mostly in the exact 16x16 multipliers of the array
 and the loader and banks of the power-iteration engine (`runs/size_study.rst`).
