@@ -188,3 +188,13 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,174,400
      - 47.89%
+   * - :doc:`release_2`
+     - ``ee54ff3``
+     - Release run of the delivered layout of :doc:`signoff_6`
+     - -0.005
+     - -0.008
+     - +0.035
+     - n/a
+     - 0
+     - 1,174,400
+     - 47.89%

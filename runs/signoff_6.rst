@@ -158,6 +158,11 @@ Own scripts on layout B
    check_floorplan: utilization  ok  47.9% with 75647 cells and 14 macros, final band 0 to 48%
    checks: 7 passed, 0 failed
 
+Scan shift through all 8 chains and BIST over all 14 macros also passed on the delivered netlist
+with the layout's delays built in at the slow and the fast corner (``scan_shift_sdf: PASS``,
+``bist_sdf: PASS``, with ``mbist_done after 10252 cycles, mbist_fail 0`` at both corners), as
+:doc:`sims_1` describes the method.
+
 Skew is 0.288, 0.347 and 0.479 ns at the fast, typical and slow corners, and insertion 1.313,
 1.878 and 2.903 ns. The insertion delay at the slow corner is 97 ps under its limit: the useful
 skew step holds each delayed register at or before the latest register, which it measured on the

@@ -17,7 +17,9 @@ clean checkout of `05381c9` with no `build/` folder, and the timing ECO of `ee54
 whole sign-off run on that layout, with `--record`, gave
 `SIGNOFF OPEN bfw (not signed off): 26 passed; open: slack, electrical`. Two items stay open in
 `signoff/pending`: setup misses by 5 ps at two endpoints, and one reset buffer drives 318.6 fF
-against its 300 fF. Every other check passes, clock slew and utilization included.
+against its 300 fF. Every other check passes, clock slew and utilization included. The release
+run on the same layout fails on those two items (`runs/release_2.rst`), so release 1.0 has not
+been made.
 
 The build was not one `make signoff` of one commit. The checkout was moved forward twice while it
 ran, and the ECO was then run again from a copy of its stages in a second folder with a later
@@ -52,7 +54,7 @@ flow takes the outline as fixed and no longer derives it from the synthesized ar
 | Supply electromigration at 1.25 times | under 50% of each DC limit | 21.2% worst wire (Metal1), 7.1% worst via (TopVia2) | `runs/signoff_6.rst` | met |
 | Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.6% worst (one Via1 cut) | `runs/signoff_6.rst` | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_6.rst` | met |
-| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | SCANBIST | `runs/signoff_6.rst` | met |
+| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass with zero delays; scan shift and BIST also with the layout's delays at the slow and fast corners | `runs/signoff_6.rst` | met |
 | Synthesized cells | 64,000 or fewer (planned about 32,000) | 58,023 | `runs/signoff_6.rst` | met, over plan |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5% and 98.9%; 30 of 30 and 16 of 20 | `runs/signoff_6.rst` | met |
 
