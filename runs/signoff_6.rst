@@ -163,6 +163,11 @@ with the layout's delays built in at the slow and the fast corner (``scan_shift_
 ``bist_sdf: PASS``, with ``mbist_done after 10252 cycles, mbist_fail 0`` at both corners), as
 :doc:`sims_1` describes the method.
 
+``make views check-views`` then rebuilt the hand-off views from layout B on its sign-off
+parasitics, each Liberty view in a session of its own, and ``check_views: 9 of 9 views agree``
+(largest difference 1.1 ps, on ``txs_out_data`` at the slow corner). The make target ended with
+``exit 0 after 7262 s`` in the second folder, every step's status 0.
+
 Skew is 0.288, 0.347 and 0.479 ns at the fast, typical and slow corners, and insertion 1.313,
 1.878 and 2.903 ns. The insertion delay at the slow corner is 97 ps under its limit: the useful
 skew step holds each delayed register at or before the latest register, which it measured on the
