@@ -23,7 +23,7 @@ been made.
 
 The build was not one `make signoff` of one commit. The checkout was moved forward twice while it
 ran, and the ECO was then run again from a copy of its stages in a second folder with a later
-`flow/eco.tcl`. Each move changed only the ECO script, the documents or the pending list, so make
+`flow/eco.tcl`. Each move changed only the ECO's script and settings, the documents or the pending list, so make
 ran again only the ECO and what follows (`runs/signoff_6.rst` gives each step). A whole `make
 signoff` of the current commit from a clean checkout has not been run.
 
