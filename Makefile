@@ -11,3 +11,4 @@ include tests/tests.mk
 
 .PHONY: all
 all: flow
+include eco/eco1/eco1.mk

@@ -185,8 +185,8 @@ Registers
      - ``ID``
      - RO
      - 31:0
-     - 0x42465701
-     - Block identifier and version.
+     - 0x42465702
+     - Block identifier and version. Release 1.0 reads 0x42465701.
    * - 0x004
      - ``CFG``
      - RW
@@ -222,6 +222,14 @@ Registers
      - 13:0
      - 0
      - Fail bit of each macro: 0 to 11 covariance macros, 12 and 13 weight macros.
+   * - 0x018
+     - ``WGT_COUNT``
+     - RO
+     - 15:0
+     - 0
+     - Weight sets completed since the last core reset. It steps by one for each rise of
+       ``wgt_avail`` and wraps from 0xFFFF to 0. Added in release 1.1, in release 1.0 an unmapped
+       address.
 
 Unlisted bits read 0. Status registers lag the core by one status transfer, at least 4 ``pclk``
 periods and under 0.5 us.
@@ -254,3 +262,22 @@ Requests that meet
        vector, because that edge restarts the count.
    * - An end command outside ``ACCUM``
      - No effect. The request is acknowledged and cleared.
+   * - A ``WGT_COUNT`` read while a status transfer is in flight
+     - The read returns the count of the last completed transfer, whole. The new count is returned
+       once the transfer has been captured, at least 4 and under 25 ``pclk`` periods after the step.
+   * - A ``WGT_COUNT`` read in the first ``pclk`` cycle after ``presetn`` is released
+     - The read returns 0 without ``apb_pslverr``, as ``STATUS`` and ``ZONE`` do, until the first
+       status transfer after the reset has been captured.
+   * - A ``WGT_COUNT`` read in the first ``pclk`` cycle after ``rst_core_n`` is released
+     - The read returns the count of the last transfer, which can still be the count before the reset.
+       The next transfer after the release carries 0.
+   * - An ``ITER`` phase that would end while ``rst_core_n`` is asserted
+     - The phase is abandoned, ``wgt_avail`` stays low and the count stays 0. No step is lost or added
+       at the release.
+   * - A BIST run between two iterate phases
+     - No step. ``wgt_avail`` falls at the request and rises only at the end of the next ``ITER`` phase,
+       which steps the count once.
+   * - The 65,536th weight set after a core reset
+     - The count wraps to 0. There is no overflow flag.
+   * - A write to 0x018
+     - No effect, with ``apb_pslverr`` high, as for the other read-only registers.

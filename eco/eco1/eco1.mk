@@ -1,0 +1,85 @@
+# ECO eco1 on the routed layout of release 1.0
+
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(wildcard eco/eco1/*.patch)
+ECO1_DESIGN := eco/eco1/design.json
+ECO1_SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
+ECO1_TB := $(ECO1_SRC)/tb/bfw_tb.sv
+RELEASE_DIR := $(ECO_DIR)
+
+.PHONY: eco1-src eco1-synth eco1 eco1-gds bench-eco1
+
+eco1-src: $(ECO1_SRC)/applied
+eco1-synth: $(ECO1_DIR)/1_synth.v
+eco1: $(ECO1_DIR)/11_final.odb $(ECO1_DIR)/11_final.gds
+
+# Copy the released RTL and testbench and apply the patches, again whenever any of them changes
+$(ECO1_SRC)/applied.key: FORCE
+	$(call stage_key,$@,$(SOURCES) tb/bfw_tb.sv $(ECO1_PATCHES),$(ECO1_PATCHES))
+
+$(ECO1_SRC)/applied: $(ECO1_SRC)/applied.key
+	@rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+		patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+		echo "eco1: applied $$patch"; \
+	done
+	@touch $@
+
+$(ECO1_SOURCES) $(ECO1_TB): $(ECO1_SRC)/applied ;
+
+# Synthesis of the patched RTL by the release's own script and settings
+$(ECO1_DIR)/1_synth.key: $(ECO1_SRC)/applied FORCE
+	$(call stage_key,$@,$(ECO1_SOURCES) flow/synth.tcl $(ABC_SCRIPT) $(SLOW_LIBS),$(TOP) $(DONT_USE) $(CLOCK_PERIOD_PS))
+
+$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.key
+	@echo "eco1: synthesis of the patched RTL into $(ECO1_DIR)"
+	@start=$$(date +%s); \
+	RUN_DIR=$(ECO1_DIR) SOURCES="$(ECO1_SOURCES)" LANES= $(YOSYS) -q -l $(ECO1_DIR)/1_synth.log -c flow/synth.tcl && \
+	echo "eco1: synthesis $$(( $$(date +%s) - start )) s, $$(cat $(ECO1_DIR)/1_synth.cells) cells"
+
+# Testbench on the patched RTL
+ECO1_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").replace(" +seed=", ":") for a in json.load(open("$(ECO1_DESIGN)"))["bench"]["plusargs"]))')
+bench-eco1: $(ECO1_SRC)/applied
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1_DIR)/bench BENCH_TB=$(ECO1_TB) \
+		BENCH_RTL="$(ECO1_SOURCES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)"
+
+# Read patch of apb_regs, mapped to the kit's cells as synthesis maps the block
+$(ECO1_DIR)/read_patch.v: eco/eco1/read_patch.sv $(ABC_SCRIPT)
+	@mkdir -p $(@D)
+	@$(YOSYS) -q -l $(ECO1_DIR)/read_patch.log -p "read_liberty -lib $(firstword $(SLOW_LIBS)); \
+		read_slang --top read_patch $<; synth -flatten -top read_patch; \
+		dfflibmap -liberty $(firstword $(SLOW_LIBS)); \
+		abc -script $(ABC_SCRIPT) -liberty $(firstword $(SLOW_LIBS)) $(foreach cell,$(DONT_USE),-dont_use $(cell)) -D $(CLOCK_PERIOD_PS); \
+		opt_clean -purge; hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO; \
+		check -assert -mapped; write_verilog -noattr -noexpr -nohex -nodec $@"
+	@echo "eco1: read patch of $$(grep -c '^  sg13g2_' $@) cells"
+
+# Cells and connections of the change, from the release's and the patched netlists
+$(ECO1_DIR)/patch.json: $(ECO1_DIR)/1_synth.v $(RUN_DIR)/1_synth.v $(ECO1_DIR)/read_patch.v eco/eco1/derive.py
+	@python3 eco/eco1/derive.py --old $(RUN_DIR)/1_synth.v --new $(ECO1_DIR)/1_synth.v --patch $(ECO1_DIR)/read_patch.v \
+		--liberty $(firstword $(SLOW_LIBS)) --out $@.tmp | tee $(ECO1_DIR)/derive.log | cut -c 1-400
+	@tail -n 1 $(ECO1_DIR)/derive.log | grep -q 'derive: PASS' && mv $@.tmp $@
+
+# The ECO on the released routed database, then the release's final stage and GDS in ECO1_DIR
+$(ECO1_DIR)/10_drt.key: $(RELEASE_DIR)/11_final.odb $(ECO1_DIR)/patch.json FORCE
+	$(call stage_key,$@,$< $(ECO1_DIR)/patch.json eco/eco1/eco.py flow/common.tcl flow/layer_rc.tcl $(SDC_FILES),$(SCAN_CHAINS) $(HOLD_MARGIN) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(DRT_END_ITERATION) $(ECO_ANTENNA_ROUNDS))
+
+$(ECO1_DIR)/10_drt.odb: $(ECO1_DIR)/10_drt.key
+	@start=$$(date +%s); \
+	RUN_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) ECO1_DIR=$(ECO1_DIR) $(OR_PY) -log $(ECO1_DIR)/12_eco1.log eco/eco1/eco.py; status=$$?; \
+	grep '^eco1:' $(ECO1_DIR)/12_eco1.log; \
+	echo "eco1: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 -a -f $@
+
+$(ECO1_DIR)/11_final.key: $(ECO1_DIR)/10_drt.odb FORCE
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/final.tcl flow/clock_report.tcl,)
+
+$(ECO1_DIR)/11_final.odb: $(ECO1_DIR)/11_final.key
+	@start=$$(date +%s); \
+	RUN_DIR=$(ECO1_DIR) $(OR_RUN) -log $(ECO1_DIR)/11_final.log flow/final.tcl; status=$$?; \
+	grep '^final:' $(ECO1_DIR)/11_final.log; \
+	echo "eco1: final $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 -a -f $@
