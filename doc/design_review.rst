@@ -172,3 +172,110 @@ Second review
        is possible.
      - ``reset_sweep``; crossing unit test
      - Closed
+
+Review of ECO eco1
+------------------
+
+The plan of :doc:`eco1` was reviewed against the requirements and the released specification before
+the ECO script was written. Each row gives the failing case, the change made in the plan, the
+specification or the script, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - The chains are stripes of equal count, and all 49 new flops lie in the stripe of chain 1
+       (x 724 to 972 um). Inserting each into the nearest chain gives chain 1 1,034 flops against
+       984, and balancing them needs scan wires of up to 1,700 um.
+     - Serious
+     - Every chain ends at the scan outputs on the north edge beside the new logic, so each chain's
+       share of 5 to 7 new flops goes in at its tail, between its last flop and its output buffer.
+       The long wire from the stripe stays driven by the chain's last flop, as before.
+     - Floorplan check on the ECO layout (chains item), scan shift on the ECO netlist
+     - Open
+   * - E2
+     - The ECO's sign-off configuration had no ``[frozen]`` table and no goals, so a run that moved
+       released cells would still pass.
+     - Serious
+     - ``[frozen]`` keeps ports, pins, pin order, outline and placement against the released
+       database, with goals on cells added, moved and nets rerouted.
+     - ``signoff run signoff/bfw_eco1.toml`` (frozen, goals)
+     - Open
+   * - E3
+     - Detailed routing that reads this database back mends its double-width trunk wires by partial
+       rerouting and has left trunk nets in pieces without a marker.
+     - Serious
+     - The ECO destroys and routes every net with a non-default rule together with the touched nets,
+       as the release's timing ECO does.
+     - ``signoff`` routing; clock trunk check on the ECO layout
+     - Open
+   * - E4
+     - Copied cones put new loads on port nets, on the root of the reset tree and on full ``scan_en``
+       and tie nets, over the fanout limit of 8 and against the buffer that every port must have.
+     - Serious
+     - A new load joins the branch of a buffered net nearest to it that has room, never a port's own
+       net. Where every branch is full a new buffer takes one load off the nearest branch. New resets
+       without a reset value get tie cells of their own, eight loads each.
+     - ``signoff`` electrical and slack (recovery), scan shift
+     - Open
+   * - E5
+     - Hold is repaired only on new scan paths before routing, and nothing is timed after the
+       reroute, while ``avail_q`` takes ``wgt_avail`` straight from a flop and the rerouted leaves
+       move the clock of released registers.
+     - Serious
+     - The ECO times every new endpoint with ``scan_en`` free and adds delay cells under the 0.08 ns
+       hold margin, and the sign-off run times every path of the routed ECO layout.
+     - ``signoff`` slack in every mode at the slow and fast corners
+     - Open
+   * - E6
+     - Nothing ran the project's own checks on the ECO layout, and the first ECO run needed
+       ``--record``.
+     - Serious
+     - ``make signoff`` runs ``signoff-eco1``: the sign-off tool with ``--record``, the floorplan
+       targets, every own check, scan shift and BIST with the layout's delays, and the views.
+     - ``make signoff``
+     - Open
+   * - E7
+     - The estimate gave no area, while the release is at 47.891% utilization with about 5,700 um2
+       left under 48%.
+     - Minor
+     - The run record gives the area and utilization of the ECO layout, and the floorplan check
+       judges utilization on it.
+     - Floorplan check on the ECO layout (utilization item)
+     - Open
+   * - E8
+     - The count steps one cycle after ``wgt_avail`` rises, so one status transfer can carry
+       ``WGT_AVAIL`` 1 with the old count.
+     - Minor
+     - A row in the requests that meet on the register gives this pairing.
+     - :doc:`interface`, requests that meet
+     - Closed
+   * - E9
+     - "Weight sets completed" counts a set that finished while a BIST run was pending, which the
+       count never steps for.
+     - Minor
+     - The count is defined by the rises of ``wgt_avail``, with a row for a BIST request during
+       ``ITER``.
+     - :doc:`interface`, register table and requests that meet; ``bist_iterate`` run
+     - Open
+   * - E10
+     - The wrap needs at least 1.0e9 cycles and is out of reach of the testbench, and the released
+       testbench expects ``ID`` 0x42465701 and an error at 0x018.
+     - Minor
+     - The testbench patch checks the new ``ID`` and the register, and a unit test of ``seq`` drives
+       the count through the wrap.
+     - ``bench-eco1``; ``unit-eco1``
+     - Open
+   * - E11
+     - The releases table cited a tag that the repository does not hold.
+     - Minor
+     - The table cites the commit of release 1.0.
+     - :doc:`spec`, releases
+     - Closed

@@ -227,9 +227,8 @@ Registers
      - RO
      - 15:0
      - 0
-     - Weight sets completed since the last core reset. It steps by one for each rise of
-       ``wgt_avail`` and wraps from 0xFFFF to 0. Added in release 1.1, in release 1.0 an unmapped
-       address.
+     - Weight sets made available since the last core reset, one for each rise of ``wgt_avail``.
+       It wraps from 0xFFFF to 0. Added in release 1.1, in release 1.0 an unmapped address.
 
 Unlisted bits read 0. Status registers lag the core by one status transfer, at least 4 ``pclk``
 periods and under 0.5 us.
@@ -274,6 +273,12 @@ Requests that meet
    * - An ``ITER`` phase that would end while ``rst_core_n`` is asserted
      - The phase is abandoned, ``wgt_avail`` stays low and the count stays 0. No step is lost or added
        at the release.
+   * - A status transfer loaded in the cycle after ``wgt_avail`` rises
+     - The count steps one ``clk_core`` cycle after the rise, so that transfer can carry ``WGT_AVAIL`` 1
+       with the count before the step. The next transfer carries the new count.
+   * - A BIST request during an ``ITER`` phase
+     - The phase writes every weight, but ``wgt_avail`` stays low at its end, so the count does not
+       step for that set.
    * - A BIST run between two iterate phases
      - No step. ``wgt_avail`` falls at the request and rises only at the end of the next ``ITER`` phase,
        which steps the count once.

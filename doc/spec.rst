@@ -264,8 +264,8 @@ started or during it. It falls when an ``ITER`` phase starts, when a BIST run is
 core reset. While ``wgt_avail`` is low, ``wgt_rd_ready`` is low, so the precoder never reads while
 weights are being written or tested.
 
-From release 1.1, ``seq`` also counts weight sets. The 16-bit count steps by one at the edge after
-each rise of ``wgt_avail``, wraps from 0xFFFF to 0, and returns to 0 on a core reset. It travels to
+From release 1.1, ``seq`` also counts weight sets made available. The 16-bit count steps by one at
+the edge after each rise of ``wgt_avail``, wraps from 0xFFFF to 0, and returns to 0 on a core reset. It travels to
 ``pclk`` in the status bundle and is read as ``WGT_COUNT``, so it lags the core like ``STATUS`` and
 ``ZONE``. A BIST run never steps it, because ``wgt_avail`` rises only at the end of an ``ITER`` phase.
 
@@ -377,7 +377,7 @@ Releases
    * - 1.0
      - The block as described here without ``WGT_COUNT``. ``ID`` reads 0x42465701 and 0x018 is
        unmapped.
-     - The flow of ``make`` from the RTL, tag ``v1.0`` (commit ``a51b2a0``)
+     - The flow of ``make`` from the RTL, at commit ``a51b2a0``
    * - 1.1
      - ``WGT_COUNT`` at 0x018 and ``ID`` version 2 (0x42465702). No port, pin, macro, clock or mode
        changes.

@@ -189,8 +189,9 @@ $(IMAGE_DIR)/final.png: $(FINAL_DIR)/11_final.odb flow/image.py
 include flow/views.mk
 
 # Sign-off from a clean checkout: the whole flow to GDS, the pictures, the sign-off tool, then the
-# floorplan targets, the project's own checks and the hand-off views, which read the tool's parasitics. Each step runs
-# whatever the one before gave, and the target fails if any of them failed.
+# floorplan targets, the project's own checks and the hand-off views, which read the tool's parasitics,
+# and then the same for the layout of ECO eco1. Each step runs whatever the one before gave, and the
+# target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/bfw
 .PHONY: signoff
 signoff: $(FINAL_DIR)/11_final.gds images
@@ -209,4 +210,6 @@ signoff: $(FINAL_DIR)/11_final.gds images
 	@$(MAKE) --no-print-directory check-scan-shift-sdf check-bist-sdf; echo $$? > $(BUILD)/signoff/sdf.status
 	@echo "signoff: hand-off views on the run's parasitics, and their check"
 	@$(MAKE) --no-print-directory views check-views; echo $$? > $(BUILD)/signoff/views.status
+	@echo "signoff: ECO eco1 on the release's layout, and its whole sign-off"
+	@$(MAKE) --no-print-directory signoff-eco1; echo $$? > $(BUILD)/signoff/eco1.status
 	@if grep -qv '^0$$' $(BUILD)/signoff/*.status; then echo "signoff: failed"; exit 1; fi

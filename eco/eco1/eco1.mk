@@ -83,3 +83,47 @@ $(ECO1_DIR)/11_final.odb: $(ECO1_DIR)/11_final.key
 	grep '^final:' $(ECO1_DIR)/11_final.log; \
 	echo "eco1: final $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0 -a -f $@
+
+# Views, checks and sign-off of the ECO layout, by the release's own rules pointed at ECO1_DIR
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/bfw_eco1
+ECO1_VARS := FINAL_DIR=$(ECO1_DIR) SIGNOFF_DIR=$(ECO1_SIGNOFF_OUT) CHECK_DIR=$(BUILD)/checks-eco1 VIEW_DIR=$(BUILD)/views-eco1
+ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS)
+
+.PHONY: checks-eco1 views-eco1 check-views-eco1 signoff-eco1 signoff-function-eco1
+checks-eco1: eco1
+	@$(ECO1_MAKE) checks
+
+views-eco1: eco1
+	@$(ECO1_MAKE) views
+
+check-views-eco1: eco1
+	@$(ECO1_MAKE) check-views
+
+$(IMAGE_DIR)/eco1.png: $(ECO1_DIR)/11_final.odb flow/image.py
+	@mkdir -p $(IMAGE_DIR)
+	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(ECO1_DIR)/11_final.def -rd png_file=$@
+
+# Function checks of the patched design, as CI runs them
+signoff-function-eco1: $(ECO1_SRC)/applied
+	$(SIGNOFF) run signoff/bfw_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function-eco1
+
+# Whole sign-off of the ECO layout: the sign-off tool with --record, the floorplan targets, the
+# project's own checks, scan shift and BIST with the layout's delays, and the hand-off views. Each
+# step runs whatever the one before gave, and the target fails if any of them failed.
+signoff-eco1: eco1 $(IMAGE_DIR)/eco1.png
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/eco1-*.status
+	@echo "signoff: signoff run signoff/bfw_eco1.toml --record, log in $(BUILD)/signoff/bfw_eco1.log"; \
+	$(SIGNOFF) run signoff/bfw_eco1.toml --record --out $(ECO1_SIGNOFF_OUT) -j $(THREADS) > $(BUILD)/signoff/bfw_eco1.log 2>&1; \
+	echo $$? > $(BUILD)/signoff/eco1-tool.status; \
+	tail -40 $(BUILD)/signoff/bfw_eco1.log
+	@echo "signoff: floorplan targets on the ECO layout"; \
+	$(OR_PY) scripts/check_floorplan.py $(ECO1_DIR)/11_final.odb --stage final; \
+	echo $$? > $(BUILD)/signoff/eco1-floorplan.status
+	@echo "signoff: the project's own checks on the ECO layout"
+	@$(ECO1_MAKE) checks; echo $$? > $(BUILD)/signoff/eco1-checks.status
+	@echo "signoff: scan shift and BIST with the ECO layout's delays"
+	@$(ECO1_MAKE) check-scan-shift-sdf check-bist-sdf; echo $$? > $(BUILD)/signoff/eco1-sdf.status
+	@echo "signoff: hand-off views of the ECO layout, and their check"
+	@$(ECO1_MAKE) views check-views; echo $$? > $(BUILD)/signoff/eco1-views.status
+	@if grep -qv '^0$$' $(BUILD)/signoff/eco1-*.status; then echo "signoff: eco1 failed"; exit 1; fi
