@@ -190,13 +190,18 @@ include flow/views.mk
 
 # Sign-off from a clean checkout: the whole flow to GDS, the pictures, the sign-off tool, then the
 # floorplan targets, the project's own checks and the hand-off views, which read the tool's parasitics,
-# and then the same for the layout of ECO eco1. Each step runs whatever the one before gave, and the
-# target fails if any of them failed.
+# and the same for the layout of ECO eco1, which may run beside it (make -j2 signoff). Each step runs
+# whatever the one before gave, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/bfw
-.PHONY: signoff
-signoff: $(FINAL_DIR)/11_final.gds images
+RELEASE_STATUS := $(foreach step,tool floorplan checks sdf views,$(BUILD)/signoff/$(step).status)
+.PHONY: signoff signoff-release
+signoff: signoff-release signoff-eco1
+	@if grep -qv '^0$$' $(BUILD)/signoff/*.status; then echo "signoff: failed"; exit 1; fi
+	@echo "signoff: every step passed"
+
+signoff-release: $(FINAL_DIR)/11_final.gds images
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/*.status
+	@rm -f $(RELEASE_STATUS)
 	@echo "signoff: signoff run signoff/bfw.toml --record, log in $(BUILD)/signoff/bfw.log"; \
 	$(SIGNOFF) run signoff/bfw.toml --record --out $(SIGNOFF_OUT) -j $(THREADS) > $(BUILD)/signoff/bfw.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/tool.status; \
@@ -210,6 +215,4 @@ signoff: $(FINAL_DIR)/11_final.gds images
 	@$(MAKE) --no-print-directory check-scan-shift-sdf check-bist-sdf; echo $$? > $(BUILD)/signoff/sdf.status
 	@echo "signoff: hand-off views on the run's parasitics, and their check"
 	@$(MAKE) --no-print-directory views check-views; echo $$? > $(BUILD)/signoff/views.status
-	@echo "signoff: ECO eco1 on the release's layout, and its whole sign-off"
-	@$(MAKE) --no-print-directory signoff-eco1; echo $$? > $(BUILD)/signoff/eco1.status
-	@if grep -qv '^0$$' $(BUILD)/signoff/*.status; then echo "signoff: failed"; exit 1; fi
+	@if grep -qv '^0$$' $(RELEASE_STATUS); then echo "signoff: release failed"; exit 1; fi

@@ -86,7 +86,7 @@ $(ECO1_DIR)/11_final.odb: $(ECO1_DIR)/11_final.key
 
 # Views, checks and sign-off of the ECO layout, by the release's own rules pointed at ECO1_DIR
 ECO1_SIGNOFF_OUT := $(BUILD)/signoff/bfw_eco1
-ECO1_VARS := FINAL_DIR=$(ECO1_DIR) SIGNOFF_DIR=$(ECO1_SIGNOFF_OUT) CHECK_DIR=$(BUILD)/checks-eco1 VIEW_DIR=$(BUILD)/views-eco1
+ECO1_VARS := FINAL_DIR=$(ECO1_DIR) SOURCES="$(ECO1_SOURCES)" SIGNOFF_DIR=$(ECO1_SIGNOFF_OUT) CHECK_DIR=$(BUILD)/checks-eco1 VIEW_DIR=$(BUILD)/views-eco1
 ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS)
 
 .PHONY: checks-eco1 views-eco1 check-views-eco1 signoff-eco1 signoff-function-eco1
