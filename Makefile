@@ -12,3 +12,4 @@ include tests/tests.mk
 .PHONY: all
 all: flow
 include eco/eco1/eco1.mk
+include scripts/density.mk
