@@ -287,6 +287,9 @@ def net_ref(net):
     master, pins = new["cells"][name]
     if not is_sequential(master):
         inputs = {pin: net_ref(source) for pin, source in pins.items() if pin in LIBRARY[master]["inputs"]}
+        # A loop through a new register may have reached this net already
+        if net in nets:
+            return nets[net]
         if all("net" not in reference for reference in inputs.values()):
             key = (master, tuple(sorted((pin, as_tuple(reference)) for pin, reference in inputs.items())))
             if key in release_gates:
@@ -354,8 +357,15 @@ for port, net in patch["aliases"].items():
         fail(f"read patch output {port} is a plain copy of {net}")
 rewire = [{"inst": read_regs[bit], "pin": "D", "net": patch_ports[f"read_next[{bit}]"]} for bit in range(16)]
 rewire.append({"inst": error_reg, "pin": "D", "net": patch_ports["error_next"]})
-driven = {entry["pins"][pin]["net"] for entry in cells for pin in entry["pins"]
-          if "net" in entry["pins"][pin] and pin in LIBRARY[entry["master"]]["outputs"]}
+driven = {}
+for entry in cells:
+    for pin, reference in entry["pins"].items():
+        if "net" in reference and pin in LIBRARY[entry["master"]]["outputs"]:
+            driven[reference["net"]] = driven.get(reference["net"], 0) + 1
+for entry in cells:
+    for pin, reference in entry["pins"].items():
+        if "net" in reference and driven.get(reference["net"]) != 1:
+            fail(f"net {reference['net']} at {entry['name']}/{pin} has {driven.get(reference['net'], 0)} drivers")
 for item in rewire:
     if item["net"]["net"] not in driven:
         fail(f"read patch output for {item['inst']} has no driver")

@@ -64,6 +64,15 @@ def driver_inst(net):
     return None
 
 
+# Take fill out and start the incremental route before any edit, so that the router sees every
+# net that the edits touch
+tcl("remove_fillers")
+tcl(f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}")
+adjustments = os.environ["GRT_ADJUSTMENTS"].split()
+for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+tcl("global_route -start_incremental")
+
 # Trace the chains from each scan input through flops and the buffers and delay cells between them
 def next_scan_pins(net):
     found = []
@@ -391,18 +400,42 @@ for index, chain in enumerate(chains):
     chains[index] = chain + groups[index]
 print(f"eco1: chains now of {' '.join(str(len(chain)) for chain in chains)} flops, {delays} delay cells between clock trees")
 
+# Buffer the new nets that the synthesized netlist gives more loads than the fanout limit, in
+# groups of nearby loads
+fanout_buffers = 0
+pending = sorted(new_nets.values(), key=lambda net: net.getName())
+while pending:
+    net = pending.pop(0)
+    sinks = sorted(loads(net), key=lambda iterm: center(iterm.getInst()))
+    if len(sinks) <= FANOUT:
+        continue
+    groups = math.ceil(len(sinks) / (FANOUT - 1))
+    size = math.ceil(len(sinks) / groups)
+    for start in range(0, len(sinks), size):
+        members = sinks[start:start + size]
+        x = sum(center(iterm.getInst())[0] for iterm in members) // len(members)
+        y = sum(center(iterm.getInst())[1] for iterm in members) // len(members)
+        name = f"eco1_fanout_{fanout_buffers}"
+        buffer = odb.dbInst_create(block, design.getTech().getDB().findMaster("sg13g2_buf_2"), name)
+        buffer.setLocation(x, y)
+        buffer.setPlacementStatus("PLACED")
+        created[name] = buffer
+        output = new_net(f"{name}_net")
+        for iterm in members:
+            iterm.disconnect()
+            iterm.connect(output)
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(output)
+        fanout_buffers += 1
+    pending.append(net)
+print(f"eco1: {fanout_buffers} buffers on new nets over the fanout limit of {FANOUT}")
+
 for name, inst in created.items():
     for iterm in inst.getITerms():
         if iterm.getNet() is None and iterm.isInputSignal():
             fail(f"pin {name}/{iterm.getMTerm().getName()} left open")
 
 # Legalize the new cells with fill taken out and every released cell locked
-tcl("remove_fillers")
-tcl(f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}")
-adjustments = os.environ["GRT_ADJUSTMENTS"].split()
-for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
-    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
-tcl("global_route -start_incremental")
 locked = []
 for inst in block.getInsts():
     if plain(inst.getName()) in released and inst.getPlacementStatus() == "PLACED":
