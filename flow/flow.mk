@@ -214,5 +214,5 @@ signoff-release: $(FINAL_DIR)/11_final.gds images
 	@echo "signoff: scan shift and BIST with the layout's delays"
 	@$(MAKE) --no-print-directory check-scan-shift-sdf check-bist-sdf; echo $$? > $(BUILD)/signoff/sdf.status
 	@echo "signoff: hand-off views on the run's parasitics, and their check"
-	@$(MAKE) --no-print-directory views check-views; echo $$? > $(BUILD)/signoff/views.status
+	@$(MAKE) --no-print-directory views check-views ECO1_VIEWS=0; echo $$? > $(BUILD)/signoff/views.status
 	@if grep -qv '^0$$' $(RELEASE_STATUS); then echo "signoff: release failed"; exit 1; fi

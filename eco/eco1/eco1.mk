@@ -127,3 +127,11 @@ signoff-eco1: eco1 $(IMAGE_DIR)/eco1.png
 	@echo "signoff: hand-off views of the ECO layout, and their check"
 	@$(ECO1_MAKE) views check-views; echo $$? > $(BUILD)/signoff/eco1-views.status
 	@if grep -qv '^0$$' $(BUILD)/signoff/eco1-*.status; then echo "signoff: eco1 failed"; exit 1; fi
+
+# make views and make check-views cover the ECO layout too, except where the release's sign-off
+# writes its own views beside the ECO's (ECO1_VIEWS=0)
+ECO1_VIEWS ?= 1
+ifeq ($(FINAL_DIR)$(ECO1_VIEWS),$(ECO_DIR)1)
+views: views-eco1
+check-views: check-views-eco1
+endif
