@@ -17,3 +17,21 @@ bfw,setup_slack_ns,0.036815
 bfw,synth_cells,58023
 bfw,timed_endpoints,63723
 bfw,wire_length_um,5.55302e+06
+bfw_eco1,bench_cycles,21697
+bfw_eco1,bench_iterate_end_ns,148550
+bfw_eco1,bench_iterate_start_ns,37320.5
+bfw_eco1,bench_vector_interval_cycles,4.992
+bfw_eco1,bench_weights_done_cycles,15573
+bfw_eco1,cell_area_um2,1.17946e+06
+bfw_eco1,core_area_um2,5.25391e+06
+bfw_eco1,die_area_um2,5.45533e+06
+bfw_eco1,excepted_endpoints,648
+bfw_eco1,exceptions,15
+bfw_eco1,hold_slack_ns,0.039534
+bfw_eco1,max_delays_ns,27.142
+bfw_eco1,period_ns,7.142
+bfw_eco1,power_mw,103.127
+bfw_eco1,setup_slack_ns,0.036279
+bfw_eco1,synth_cells,56434
+bfw_eco1,timed_endpoints,64117
+bfw_eco1,wire_length_um,5.58112e+06

@@ -215,10 +215,11 @@ define sdf_sim
 endef
 
 # RTL as Yosys elaborates it, since Icarus cannot read the RTL's assertions and array parameters
-$(CHECK_DIR)/bfw_rtl.v: $(SOURCES)
+CHECK_SOURCES ?= $(SOURCES)
+$(CHECK_DIR)/bfw_rtl.v: $(CHECK_SOURCES)
 	@mkdir -p $(@D)
 	$(YOSYS) -q -l $(CHECK_DIR)/bfw_rtl.log -p "$(foreach lib,$(SLOW_LIBS),read_liberty -lib $(lib);) \
-		read_slang --top $(TOP) $(SOURCES); hierarchy -top $(TOP); proc; chformal -remove; opt_clean; bwmuxmap; \
+		read_slang --top $(TOP) $(CHECK_SOURCES); hierarchy -top $(TOP); proc; chformal -remove; opt_clean; bwmuxmap; \
 		write_verilog -noattr $@"
 
 # 5 scan shift through every chain

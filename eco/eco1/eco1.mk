@@ -86,7 +86,12 @@ $(ECO1_DIR)/11_final.odb: $(ECO1_DIR)/11_final.key
 
 # Views, checks and sign-off of the ECO layout, by the release's own rules pointed at ECO1_DIR
 ECO1_SIGNOFF_OUT := $(BUILD)/signoff/bfw_eco1
-ECO1_VARS := FINAL_DIR=$(ECO1_DIR) SOURCES="$(ECO1_SOURCES)" SIGNOFF_DIR=$(ECO1_SIGNOFF_OUT) CHECK_DIR=$(BUILD)/checks-eco1 VIEW_DIR=$(BUILD)/views-eco1
+# The checks' inputs are named in full, because the release's values reach a sub-make through the
+# environment and would win over its defaults
+ECO1_VARS := FINAL_DIR=$(ECO1_DIR) SIGNOFF_DIR=$(ECO1_SIGNOFF_OUT) VIEW_DIR=$(BUILD)/views-eco1 \
+	CHECK_DIR=$(BUILD)/checks-eco1 CHECK_SOURCES="$(ECO1_SOURCES)" CHECK_ODB=$(ECO1_DIR)/11_final.odb \
+	CHECK_NETLIST=$(ECO1_DIR)/11_final.v CHECK_LAYOUT=$(ECO1_DIR)/11_final.gds \
+	CHECK_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics CHECK_IR_DIR=$(ECO1_SIGNOFF_OUT)/ir
 ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS)
 
 .PHONY: checks-eco1 views-eco1 check-views-eco1 signoff-eco1 signoff-function-eco1
@@ -117,6 +122,12 @@ signoff-eco1: eco1 $(IMAGE_DIR)/eco1.png
 	$(SIGNOFF) run signoff/bfw_eco1.toml --record --out $(ECO1_SIGNOFF_OUT) -j $(THREADS) > $(BUILD)/signoff/bfw_eco1.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/eco1-tool.status; \
 	tail -40 $(BUILD)/signoff/bfw_eco1.log
+	@$(MAKE) --no-print-directory signoff-eco1-own
+
+# The steps of signoff-eco1 after the sign-off tool, which read its parasitics and currents
+.PHONY: signoff-eco1-own
+signoff-eco1-own:
+	@rm -f $(foreach step,floorplan checks sdf views,$(BUILD)/signoff/eco1-$(step).status)
 	@echo "signoff: floorplan targets on the ECO layout"; \
 	$(OR_PY) scripts/check_floorplan.py $(ECO1_DIR)/11_final.odb --stage final; \
 	echo $$? > $(BUILD)/signoff/eco1-floorplan.status
