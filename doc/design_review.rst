@@ -199,7 +199,7 @@ specification or the script, and the test or run that covers it.
        share of 5 to 7 new flops goes in at its tail, between its last flop and its output buffer.
        The long wire from the stripe stays driven by the chain's last flop, as before.
      - Floorplan check on the ECO layout (chains item), scan shift on the ECO netlist
-     - Open
+     - Closed: chains of 990 to 991 flops on the ECO layout (:doc:`../runs/eco1_2`)
    * - E2
      - The ECO's sign-off configuration had no ``[frozen]`` table and no goals, so a run that moved
        released cells would still pass.
@@ -207,7 +207,7 @@ specification or the script, and the test or run that covers it.
      - ``[frozen]`` keeps ports, pins, pin order, outline and placement against the released
        database, with goals on cells added, moved and nets rerouted.
      - ``signoff run signoff/bfw_eco1.toml`` (frozen, goals)
-     - Open
+     - Closed: ``frozen`` and ``goals`` pass (:doc:`../runs/eco1_2`)
    * - E3
      - Detailed routing that reads this database back mends its double-width trunk wires by partial
        rerouting and has left trunk nets in pieces without a marker.
@@ -215,7 +215,7 @@ specification or the script, and the test or run that covers it.
      - The ECO destroys and routes every net with a non-default rule together with the touched nets,
        as the release's timing ECO does.
      - ``signoff`` routing; clock trunk check on the ECO layout
-     - Open
+     - Closed: ``routing`` passes, trunk at double width (:doc:`../runs/eco1_2`)
    * - E4
      - Copied cones put new loads on port nets, on the root of the reset tree and on full ``scan_en``
        and tie nets, over the fanout limit of 8 and against the buffer that every port must have.
@@ -224,7 +224,7 @@ specification or the script, and the test or run that covers it.
        net. Where every branch is full a new buffer takes one load off the nearest branch. New resets
        without a reset value get tie cells of their own, eight loads each.
      - ``signoff`` electrical and slack (recovery), scan shift
-     - Open
+     - Closed: ``electrical`` passes, no port net joined (:doc:`../runs/eco1_2`)
    * - E5
      - Hold is repaired only on new scan paths before routing, and nothing is timed after the
        reroute, while ``avail_q`` takes ``wgt_avail`` straight from a flop and the rerouted leaves
@@ -233,7 +233,7 @@ specification or the script, and the test or run that covers it.
      - The ECO times every new endpoint with ``scan_en`` free and adds delay cells under the 0.08 ns
        hold margin, and the sign-off run times every path of the routed ECO layout.
      - ``signoff`` slack in every mode at the slow and fast corners
-     - Open
+     - Closed: ``slack`` passes in every mode and corner (:doc:`../runs/eco1_2`)
    * - E6
      - Nothing ran the project's own checks on the ECO layout, and the first ECO run needed
        ``--record``.
@@ -241,7 +241,7 @@ specification or the script, and the test or run that covers it.
      - ``make signoff`` runs ``signoff-eco1``: the sign-off tool with ``--record``, the floorplan
        targets, every own check, scan shift and BIST with the layout's delays, and the views.
      - ``make signoff``
-     - Open
+     - Closed in ``make signoff``; the run of :doc:`../runs/eco1_2` ran its own checks again after a fix
    * - E7
      - The estimate gave no area, while the release is at 47.891% utilization with about 5,700 um2
        left under 48%.
@@ -249,7 +249,7 @@ specification or the script, and the test or run that covers it.
      - The run record gives the area and utilization of the ECO layout, and the floorplan check
        judges utilization on it.
      - Floorplan check on the ECO layout (utilization item)
-     - Open
+     - Closed: 47.98% (:doc:`../runs/eco1_2`)
    * - E8
      - The count steps one cycle after ``wgt_avail`` rises, so one status transfer can carry
        ``WGT_AVAIL`` 1 with the old count.
@@ -264,7 +264,7 @@ specification or the script, and the test or run that covers it.
      - The count is defined by the rises of ``wgt_avail``, with a row for a BIST request during
        ``ITER``.
      - :doc:`interface`, register table and requests that meet; ``bist_iterate`` run
-     - Open
+     - Closed: ``bist_iterate`` ends with a count of 1
    * - E10
      - The wrap needs at least 1.0e9 cycles and is out of reach of the testbench, and the released
        testbench expects ``ID`` 0x42465701 and an error at 0x018.
@@ -272,7 +272,7 @@ specification or the script, and the test or run that covers it.
      - The testbench patch checks the new ``ID`` and the register, and a unit test of ``seq`` drives
        the count through the wrap.
      - ``bench-eco1``; ``unit-eco1``
-     - Open
+     - Closed: ``wgt_count`` run and ``unit-eco1`` pass
    * - E11
      - The releases table cited a tag that the repository does not hold.
      - Minor

@@ -228,3 +228,34 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,174,608
      - 47.89%
+   * - :doc:`eco1_1`
+     - ``8056cd9``
+     - First run of ECO ``eco1`` on the release's layout, signed off in development: loop and open
+       nets in the copied cones, fanout over 8 in the read patch
+     - see record
+     - see record
+     - see record
+     - n/a
+     - 0 router markers, 16 open nets
+     - n/a
+     - n/a
+   * - :doc:`eco1_2`
+     - ``8f3f8c9``
+     - ECO ``eco1`` after its fixes: ``SIGNOFF PASS bfw_eco1``, 249 cells added, none moved
+     - +0.036
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 1,179,460
+     - 47.98%
+   * - :doc:`release_1_1`
+     - ``bd38571``
+     - Release run of the ECO layout of :doc:`eco1_2`: ``SIGNOFF PASS bfw_eco1``, 31 passed
+     - +0.036
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 1,179,460
+     - 47.98%

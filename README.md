@@ -7,67 +7,88 @@ eigenvector by six steps of power iteration and stores it as four complex 16-bit
 the downlink precoder reads by slot. The block is hardened flat in IHP SG13G2 at 140 MHz as the
 level `bfw`, with 14 SRAM macros.
 
-![Delivered layout: routed, after the timing ECO](runs/img/final.png)
+![Release 1.1 layout: the release 1.0 layout with ECO eco1](runs/img/eco1.png)
 
 ## Status
 
-Signed off. One `make signoff THREADS=12` from a clean checkout of `a51b2a0`, with no `build/`
-folder and nothing changed while it ran, built the delivered layout (`build/flow/eco`) and gave
-`SIGNOFF PASS bfw: 28 passed` (`runs/signoff_7.rst`). The project's own scripts pass on the same
-layout, and `signoff/pending` is empty. The figures below come from that run. Release 1.0 is
-commit `a51b2a0`: the release run (`signoff run signoff/bfw.toml --release`) on the same layout gave
-`SIGNOFF PASS bfw: 29 passed`, its `record` check included (`runs/release_1.rst`). The commits
-after it change only records and documents.
+Release 1.1 adds the read-only register `WGT_COUNT` at 0x018 and version 2 in `ID`, built as ECO
+`eco1` on the routed layout of release 1.0 (`doc/eco1.rst`). Its layout is signed off:
+`signoff run signoff/bfw_eco1.toml --record` gave `SIGNOFF PASS bfw_eco1: 30 passed`, with
+`frozen` passing against the released database (249 cells added, none moved, removed or resized,
+456 nets rerouted), and the same `make -j2 signoff` gave `SIGNOFF PASS bfw: 29 passed` on release
+1.0 (`runs/eco1_2.rst`). The figures below come from that run, at commit `8f3f8c9` of the ECO
+scripts, with the own checks run again at commit `bd38571` after a fix of their inputs. The run was
+made in the development checkout with the release's stages taken from the clean-checkout build of
+`runs/signoff_7.rst`, not from a clean checkout. On the same ECO layout the release run
+(`signoff run signoff/bfw_eco1.toml --release`) gave `SIGNOFF PASS bfw_eco1: 31 passed`, its
+`record` check included (`runs/release_1_1.rst`). Release 1.1 is named once one `make signoff` from
+a clean checkout passes, so this layout is its candidate.
 
-Open items: none in `signoff/pending`. What the tool and the own scripts leave unchecked is listed
-in `runs/signoff_7.rst`: the tool's DRC does not check density, the drop at 1.25 times is scaled
-from the run at the workload's power and not solved, and the SRAMs are black boxes in LVS and DRC.
+Release 1.0 (commit `a51b2a0`, `runs/release_1.rst`) stays buildable: its RTL, testbench and
+constraints are locked and unchanged, and `make` rebuilds its layout byte for byte (`make eco`
+repeated the release's timing ECO this session and gave the same `11_final.odb`).
 
-The RTL was frozen at commit `d80b1a4` with the outline that the locked limits now hold (die
-2,652.96 x 2,056.32 um, core 2,612.64 x 2,010.96 um). Two changes followed, each with its reason:
-the macros' port and BIST collar registers are kept apart in synthesis (`835d40c`, from the
-capacitance and slew misses of `runs/signoff_4.rst`), and the covariance group select and clip
-flag are registered per component (`46d72d5`, from the path analysis in `runs/cov_path.rst`). The
-flow takes the outline as fixed and no longer derives it from the synthesized area.
+Open items:
 
-| Target | Specification | Measured | Run | State |
+- The run of `make signoff` from a clean checkout of one commit, which builds release 1.0 and then
+  the ECO, was not made for release 1.1. It takes about five hours (about two and three quarters for
+  the release's flow and one for the ECO, before the sign-off runs).
+- The flow's known weakness: global route read setup -0.185 ns on the calibrated estimate and the
+  sign-off extraction -0.277 ns before the timing ECO, so release 1.0's layout closed only through an
+  ECO of 503 cell changes and 999 rerouted nets, at +0.037 ns. Release 1.0 is frozen, so this stays.
+- ECO `eco1` routes slowly: two detailed routes of the whole block, 57 minutes at 8 threads.
+- Four control mutants survive and cannot be seen at the ports (`runs/eco1_2.rst`).
+- Unchecked by the tool and the own scripts: the tool's DRC does not check density (measured by
+  `make check-density`, `doc/integration.rst`), the drop at 1.25 times is scaled from the workload's
+  power and not solved, and the SRAMs are black boxes in LVS and DRC.
+
+`signoff/pending` is empty.
+
+| Target | Specification | Measured on the ECO layout | Run | State |
 |---|---|---|---|---|
-| Setup slack, slow corner, every mode | 0 ns or more | +0.037 ns (read capture `cov_rd_data[251]`, `func` and `bist`) | `runs/signoff_7.rst` | met |
-| Hold slack, every corner and mode | 0 ns or more | +0.040 ns (`shift`, fast) | `runs/signoff_7.rst` | met |
-| Slew, capacitance, fanout | Liberty's and 8 | no pin over | `runs/signoff_7.rst` | met |
-| Clock slew | 150 ps at the typical corner | 79.2 ps worst | `runs/signoff_7.rst` | met |
-| LVS, routing, antenna | clean | clean | `runs/signoff_7.rst` | met |
-| DRC | no marker | 0 (density not checked by the tool) | `runs/signoff_7.rst` | met |
-| Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | `runs/signoff_7.rst` (bench `workload`) | met |
-| Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | `runs/signoff_7.rst` (bench `workload`) | met |
+| Setup slack, slow corner, every mode | 0 ns or more | +0.036 ns | `runs/eco1_2.rst` | met |
+| Hold slack, every corner and mode | 0 ns or more | +0.040 ns (`shift`, fast) | `runs/eco1_2.rst` | met |
+| Slew, capacitance, fanout | Liberty's and 8 | no pin over | `runs/eco1_2.rst` | met |
+| Clock slew | 150 ps at the typical corner | 93.2 ps worst | `runs/eco1_2.rst` | met |
+| LVS, routing, antenna | clean | clean | `runs/eco1_2.rst` | met |
+| DRC | no marker | 0 (density not checked by the tool) | `runs/eco1_2.rst` | met |
+| ECO: released cells moved, cells added, nets rerouted | 0, 300 or fewer, 500 or fewer (the ECO's goals) | 0, 249, 456 | `runs/eco1_2.rst` | met |
+| Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | `runs/eco1_2.rst` (bench `workload`) | met |
+| Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | `runs/eco1_2.rst` (bench `workload`) | met |
 | Iterate phase for 256 slots | 16,000 cycles or fewer | 15,551 cycles | unit test `tb_pi_engine` | met |
-| clk_core skew over every sink | 0.6 ns or less | 0.483 ns slow, 0.349 typical, 0.291 fast | `runs/signoff_7.rst` | met |
-| clk_core insertion delay | 3.0 ns or less | 2.907 ns | `runs/signoff_7.rst` | met |
-| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.140 ns | `runs/signoff_7.rst` | met |
-| Die area | 5,455,400 um2 or less | 5,455,335 um2 | `runs/signoff_7.rst` | met |
-| Utilization of the final layout | 48% or less | 47.89% | `runs/signoff_7.rst` | met |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.468% VDD, 0.477% VSS at 102.8 mW | `runs/signoff_7.rst` | met |
-| Supply electromigration at 1.25 times | under 50% of each DC limit | 21.2% worst wire (Metal1), 7.1% worst via (TopVia2) | `runs/signoff_7.rst` | met |
-| Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.6% worst (one Via1 cut) | `runs/signoff_7.rst` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_7.rst` | met |
-| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass with zero delays; scan shift and BIST also with the layout's delays at the slow and fast corners | `runs/signoff_7.rst` | met |
-| Synthesized cells | 64,000 or fewer (planned about 32,000) | 58,023 | `runs/signoff_7.rst` | met, over plan |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5% and 98.9%; 30 of 30 and 16 of 20 | `runs/signoff_7.rst` | met |
+| clk_core skew over every sink | 0.6 ns or less | 0.483 ns slow, 0.352 typical, 0.293 fast | `runs/eco1_2.rst` | met |
+| clk_core insertion delay | 3.0 ns or less | 2.909 ns | `runs/eco1_2.rst` | met |
+| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.140 ns | `runs/eco1_2.rst` | met |
+| Die area | 5,455,400 um2 or less | 5,455,335 um2 | `runs/eco1_2.rst` | met |
+| Utilization of the final layout | 48% or less | 47.98% | `runs/eco1_2.rst` | met |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.477% worst rail at 103.1 mW | `runs/eco1_2.rst` | met |
+| Supply electromigration at 1.25 times | under 50% of each DC limit | 21.4% worst wire (Metal1), 7.2% worst via (TopVia2) | `runs/eco1_2.rst` | met |
+| Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.6% worst (one Via1 cut) | `runs/eco1_2.rst` | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/eco1_2.rst` | met |
+| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass with zero delays, on all 8 chains of 990 to 991 flops; scan shift and BIST also with the ECO layout's delays at the slow and fast corners | `runs/eco1_2.rst` | met |
+| Synthesized cells | 64,000 or fewer (planned about 32,000) | 56,434 | `runs/eco1_2.rst` | met, over plan |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 98.9%; 30 of 30 and 16 of 20 | `runs/eco1_2.rst` | met |
 
-The cell count is 81% over the planned 32,000, mostly in the exact 16x16 multipliers of the array
-and the loader and banks of the power-iteration engine (`runs/size_study.rst`).
+The cell count is 76% over the planned 32,000, mostly in the exact 16x16 multipliers of the array
+and the loader and banks of the power-iteration engine (`runs/size_study.rst`). The patched RTL
+synthesizes to fewer cells than release 1.0's (58,023), because ABC maps the whole flat design
+afresh. The layout keeps release 1.0's gates, and `equiv` proves them against the new netlist.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, unit tests, the sign-off tool's lock, design and bench checks, the flow through placement, the floorplan check and the early sign-off run. About 20 minutes. |
+| `make ci` | The test command: model tests, unit tests of the release and of the ECO, the sign-off tool's lock, design and bench checks of the release, lock, design, bench, coverage and mutants of the ECO's patched design, the ECO's patch applied, synthesized and compared, the flow through placement, the floorplan check and the early sign-off run. About 20 minutes. |
 | `make place` | Synthesis, floorplan, macros, pins, scan replacement, power grid and placement into `build/flow/`. |
 | `make bench` | Every testbench run on the RTL with Verilator (`LANES=3` for the three-lane build). |
 | `make test-bist-fault` | BIST on macro models with a fault in each of the 14 macros. |
 | `make eco` | The routed layout, the sign-off tool's parasitics of it, and the timing ECO into `build/flow/eco/`, the delivered layout. |
-| `make views` | The hand-off views of the delivered layout into `build/views/` (`doc/integration.rst`), and `make check-views` compares the timing views with the block. |
-| `make signoff` | The whole flow to the ECO's GDS, then the whole `signoff` run with `--record`, the project's own scripts, scan shift and BIST with the layout's delays, and the views. About three hours at `THREADS=12`. |
+| `make views` | The hand-off views of the release 1.0 layout into `build/views/` and of the ECO layout into `build/views-eco1/` (`doc/integration.rst`), and `make check-views` compares the timing views with the block. |
+| `make eco1` | ECO `eco1` (release 1.1): the patch applied to a copy in `build/eco1/src/`, its synthesis, the change derived from the two netlists, and the ECO on the release's routed database into `build/eco1/11_final.{odb,def,v,gds}` (`doc/eco1.rst`). |
+| `make signoff` | Both layouts: the whole flow to the release's GDS and ECO `eco1` on it, then for each the whole `signoff` run with `--record`, the project's own scripts, scan shift and BIST with the layout's delays, and the views. `make -j2 signoff THREADS=7` runs the two side by side. |
+| `make signoff-eco1` | The ECO's half of `make signoff` alone. |
+| `make bench-eco1`, `make unit-eco1` | The patched testbench and the ECO's unit tests on the patched RTL. |
+| `make check-density` | Metal density of a GDS over the block and the kit's windows (`DENSITY_GDS`, `doc/integration.rst`). |
 | `make checks` | The project's own scripts on the final layout (`doc/signoff_scripts.rst`). |
 | `make unit` | The unit testbenches. |
 
@@ -88,7 +109,8 @@ SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform fr
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/` | Self-checking top-level testbench |
-| `tests/` | Unit testbenches, generated test cases and their generator |
+| `eco/` | Each ECO on the released layout: its RTL and testbench patches, the derivation of its netlist change and the script on the routed database |
+| `tests/` | Unit testbenches, those of each ECO included, generated test cases and their generators |
 | `constraints/` | One SDC per mode |
 | `flow/` | OpenROAD and Yosys stages under make |
 | `signoff/` | Sign-off configuration, locked limits and open items |
