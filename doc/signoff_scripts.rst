@@ -44,6 +44,18 @@ also point any input elsewhere on the make command line.
 Note that the supply and parasitic inputs come from a whole sign-off run, so you must run
 ``make checks`` after ``signoff run`` has finished, and before another run empties its folder.
 
+For the layout of ECO ``eco1`` (:doc:`eco1`), ``make checks-eco1`` runs the same checks with every
+input named on the sub-make's command line: ``build/eco1/11_final.{odb,v,gds}``, the parasitics and
+currents of ``build/signoff/bfw_eco1``, the patched RTL for the four-state run, and
+``build/checks-eco1/`` for the outputs. You must name them all, because the release's values of
+these variables reach a sub-make through the environment and win over its defaults.
+``make signoff-eco1-own`` adds the floorplan targets, the runs with the layout's delays and the views.
+
+``make check-density`` measures the metal density of a GDS (``DENSITY_GDS``, by default the
+release's) over the block and in the kit's density windows, and fails on a window or layer above a
+kit maximum. It is described with its figures in :doc:`integration`, and ``make check-density-bad``
+plants its faults.
+
 The checks
 ----------
 

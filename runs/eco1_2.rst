@@ -190,7 +190,20 @@ the ECO layout's delays, from the SDF of its own sign-off parasitics, at the slo
    bist: mbist_done after 10252 cycles, mbist_fail 0                     (slow and fast)
    bist_sdf: PASS
 
-VIEWS_LINES
+The hand-off views of the ECO layout were then written into ``build/views-eco1/`` from the same
+parasitics, each Liberty view in a session of its own, and their check passed:
+
+.. code-block:: text
+
+   views: 28 files in build/views-eco1
+   check_views: 9 of 9 views agree
+   check_views: PASS
+   signoff-eco1-own exit 0 after 2461 s
+
+The largest difference was 1.1 ps, on the clock-to-output of ``txs_out_data[82]``, as for the
+release. Every status of ``signoff-eco1`` is 0. For the release, the steps that the stopped run had
+not finished were run again in the same checkout: scan shift and BIST with the layout's delays
+passed at both corners, and its views agreed 9 of 9.
 
 Mutants that survive
 --------------------
