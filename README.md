@@ -26,7 +26,8 @@ a clean checkout passes, so this layout is its candidate.
 
 Release 1.0 (commit `a51b2a0`, `runs/release_1.rst`) stays buildable: its RTL, testbench and
 constraints are locked and unchanged, and `make` rebuilds its layout byte for byte (`make eco`
-repeated the release's timing ECO this session and gave the same `11_final.odb`).
+repeated the release's timing ECO on a copied build, before the ECO of `runs/eco1_2.rst`, and
+gave the same `11_final.odb` byte for byte).
 
 Open items:
 
