@@ -5,6 +5,11 @@ DESIGN_JSON ?= design.json
 TOP := bfw
 LANES ?=
 THREADS ?= 4
+# Placement and routing repeat byte for byte only at the same thread count, so the layout stages
+# run at a fixed one whatever THREADS says: release 1.0 (runs/signoff_7) was built at 12 and ECO
+# eco1 (runs/eco1_2) at 8. THREADS sets the sign-off tool's, the checks' and the views' threads.
+FLOW_THREADS := 12
+ECO1_THREADS := 8
 
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -37,6 +37,8 @@ endef
 SIGNOFF ?= signoff
 OR_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 OR_PY = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python
+OR_STAGE = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OR_STAGE_PY = $(OR_STAGE) -python
 
 .PHONY: flow synth floorplan macros pins scan pdn place cts repair shift grt drt final eco gds images check-floorplan check-floorplan-bad FORCE
 flow: place
@@ -118,14 +120,14 @@ $(ECO_DIR)/10_drt.key: $(RUN_DIR)/11_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/layer_rc.tcl flow/clock_report.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(ECO_ANTENNA_ROUNDS) $(ECO_MACRO_SLEW) $(ECO_REPAIR) $(ECO_SETUP_MARGIN) $(ECO_SETUP_ROUNDS) $(ECO_CLOCK_SLEW) $(ECO_SKEW_BUFFERS) $(ECO_SETUP_BUFFER) $(ECO_DRIVE_SLEW) $(ECO_CAP_MARGIN))
 $(ECO_DIR)/10_drt.odb: $(ECO_DIR)/10_drt.key
 	@start=$$(date +%s); \
-	$(OR_RUN) -log $(ECO_DIR)/12_eco.log flow/eco.tcl; status=$$?; \
+	$(OR_STAGE) -log $(ECO_DIR)/12_eco.log flow/eco.tcl; status=$$?; \
 	echo "eco: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0 -a -f $@
 $(ECO_DIR)/11_final.key: $(ECO_DIR)/10_drt.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/final.tcl flow/clock_report.tcl,)
 $(ECO_DIR)/11_final.odb: $(ECO_DIR)/11_final.key
 	@start=$$(date +%s); \
-	RUN_DIR=$(ECO_DIR) $(OR_RUN) -log $(ECO_DIR)/11_final.log flow/final.tcl; status=$$?; \
+	RUN_DIR=$(ECO_DIR) $(OR_STAGE) -log $(ECO_DIR)/11_final.log flow/final.tcl; status=$$?; \
 	echo "final: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0 -a -f $@
 
@@ -137,9 +139,9 @@ $(RUN_DIR)/%.odb: $(RUN_DIR)/%.key
 	@stage=$$(echo $* | sed 's/^[0-9]*_//'); \
 	start=$$(date +%s); \
 	if [ -f flow/$$stage.py ]; then \
-		$(OR_PY) -log $(RUN_DIR)/$*.log flow/$$stage.py; \
+		$(OR_STAGE_PY) -log $(RUN_DIR)/$*.log flow/$$stage.py; \
 	else \
-		$(OR_RUN) -log $(RUN_DIR)/$*.log flow/$$stage.tcl; \
+		$(OR_STAGE) -log $(RUN_DIR)/$*.log flow/$$stage.tcl; \
 	fi; \
 	status=$$?; \
 	echo "$$stage: $$(( $$(date +%s) - start )) s, exit $$status"; \

@@ -69,7 +69,7 @@ $(ECO1_DIR)/10_drt.key: $(RELEASE_DIR)/11_final.odb $(ECO1_DIR)/patch.json FORCE
 
 $(ECO1_DIR)/10_drt.odb: $(ECO1_DIR)/10_drt.key
 	@start=$$(date +%s); \
-	RUN_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) ECO1_DIR=$(ECO1_DIR) $(OR_PY) -log $(ECO1_DIR)/12_eco1.log eco/eco1/eco.py; status=$$?; \
+	RUN_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) ECO1_DIR=$(ECO1_DIR) $(OPENROAD) -no_init -no_splash -exit -threads $(ECO1_THREADS) -python -log $(ECO1_DIR)/12_eco1.log eco/eco1/eco.py; status=$$?; \
 	grep '^eco1:' $(ECO1_DIR)/12_eco1.log; \
 	echo "eco1: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0 -a -f $@
@@ -79,7 +79,7 @@ $(ECO1_DIR)/11_final.key: $(ECO1_DIR)/10_drt.odb FORCE
 
 $(ECO1_DIR)/11_final.odb: $(ECO1_DIR)/11_final.key
 	@start=$$(date +%s); \
-	RUN_DIR=$(ECO1_DIR) $(OR_RUN) -log $(ECO1_DIR)/11_final.log flow/final.tcl; status=$$?; \
+	RUN_DIR=$(ECO1_DIR) $(OPENROAD) -no_init -no_splash -exit -threads $(ECO1_THREADS) -log $(ECO1_DIR)/11_final.log flow/final.tcl; status=$$?; \
 	grep '^final:' $(ECO1_DIR)/11_final.log; \
 	echo "eco1: final $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0 -a -f $@

@@ -86,7 +86,7 @@ afresh. The layout keeps release 1.0's gates, and `equiv` proves them against th
 | `make eco` | The routed layout, the sign-off tool's parasitics of it, and the timing ECO into `build/flow/eco/`, the delivered layout. |
 | `make views` | The hand-off views of the release 1.0 layout into `build/views/` and of the ECO layout into `build/views-eco1/` (`doc/integration.rst`), and `make check-views` compares the timing views with the block. |
 | `make eco1` | ECO `eco1` (release 1.1): the patch applied to a copy in `build/eco1/src/`, its synthesis, the change derived from the two netlists, and the ECO on the release's routed database into `build/eco1/11_final.{odb,def,v,gds}` (`doc/eco1.rst`). |
-| `make signoff` | Both layouts: the whole flow to the release's GDS and ECO `eco1` on it, then for each the whole `signoff` run with `--record`, the project's own scripts, scan shift and BIST with the layout's delays, and the views. `make -j2 signoff THREADS=7` runs the two side by side. |
+| `make signoff` | Both layouts: the whole flow to the release's GDS and ECO `eco1` on it, then for each the whole `signoff` run with `--record`, the project's own scripts, scan shift and BIST with the layout's delays, and the views. `make -j2 signoff THREADS=7` runs the two side by side. The layout stages run at a fixed thread count (12 for the release, 8 for the ECO), since they repeat byte for byte only at the count they were recorded at; THREADS sets the rest. |
 | `make signoff-eco1` | The ECO's half of `make signoff` alone. |
 | `make bench-eco1`, `make unit-eco1` | The patched testbench and the ECO's unit tests on the patched RTL. |
 | `make check-density` | Metal density of a GDS over the block and the kit's windows (`DENSITY_GDS`, `doc/integration.rst`). |
