@@ -241,7 +241,8 @@ specification or the script, and the test or run that covers it.
      - ``make signoff`` runs ``signoff-eco1``: the sign-off tool with ``--record``, the floorplan
        targets, every own check, scan shift and BIST with the layout's delays, and the views.
      - ``make signoff``
-     - Closed in ``make signoff``; the run of :doc:`../runs/eco1_2` ran its own checks again after a fix
+     - Closed: one ``make signoff`` from a clean checkout ran every step on both layouts and passed
+       (:doc:`../runs/signoff_8`)
    * - E7
      - The estimate gave no area, while the release is at 47.891% utilization with about 5,700 um2
        left under 48%.

@@ -381,4 +381,4 @@ Releases
    * - 1.1
      - ``WGT_COUNT`` at 0x018 and ``ID`` version 2 (0x42465702). No port, pin, macro, clock or mode
        changes.
-     - ECO ``eco1`` on the routed layout of release 1.0 (:doc:`eco1`)
+     - ECO ``eco1`` on the routed layout of release 1.0 (:doc:`eco1`), at commit ``c318048``

@@ -249,9 +249,21 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,179,460
      - 47.98%
+   * - :doc:`signoff_8`
+     - ``c318048`` (one ``make signoff`` from a clean checkout)
+     - Release 1.0 rebuilt byte for byte, ECO ``eco1`` on it, both signed off with every own
+       step: ``SIGNOFF PASS bfw_eco1`` (30 passed) and ``SIGNOFF PASS bfw``
+     - +0.036
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 1,179,460
+     - 47.98%
    * - :doc:`release_1_1`
-     - ``bd38571``
-     - Release run of the ECO layout of :doc:`eco1_2`: ``SIGNOFF PASS bfw_eco1``, 31 passed
+     - ``c318048``
+     - Release 1.1: release run of the ECO layout of :doc:`signoff_8`, ``SIGNOFF PASS bfw_eco1``,
+       31 passed (first run in development at ``bd38571``)
      - +0.036
      - 0
      - +0.040

@@ -11,29 +11,25 @@ level `bfw`, with 14 SRAM macros.
 
 ## Status
 
-Release 1.1 adds the read-only register `WGT_COUNT` at 0x018 and version 2 in `ID`, built as ECO
-`eco1` on the routed layout of release 1.0 (`doc/eco1.rst`). Its layout is signed off:
-`signoff run signoff/bfw_eco1.toml --record` gave `SIGNOFF PASS bfw_eco1: 30 passed`, with
-`frozen` passing against the released database (249 cells added, none moved, removed or resized,
-456 nets rerouted), and the same `make -j2 signoff` gave `SIGNOFF PASS bfw: 29 passed` on release
-1.0 (`runs/eco1_2.rst`). The figures below come from that run, at commit `8f3f8c9` of the ECO
-scripts, with the own checks run again at commit `bd38571` after a fix of their inputs. The run was
-made in the development checkout with the release's stages taken from the clean-checkout build of
-`runs/signoff_7.rst`, not from a clean checkout. On the same ECO layout the release run
-(`signoff run signoff/bfw_eco1.toml --release`) gave `SIGNOFF PASS bfw_eco1: 31 passed`, its
-`record` check included (`runs/release_1_1.rst`). Release 1.1 is named once one `make signoff` from
-a clean checkout passes, so this layout is its candidate.
+Release 1.1 is commit `c318048`. It adds the read-only register `WGT_COUNT` at 0x018 and version 2
+in `ID`, built as ECO `eco1` on the routed layout of release 1.0 (`doc/eco1.rst`). One
+`make -j2 signoff THREADS=7` from a clean checkout of `c318048` rebuilt release 1.0's layout byte
+for byte, applied the ECO, and passed every step in 195 minutes (`runs/signoff_8.rst`):
+`SIGNOFF PASS bfw_eco1: 30 passed` with `lock` and `frozen` passing against the released database
+(249 cells added, none moved, removed or resized, 456 nets rerouted), `SIGNOFF PASS bfw: 28
+passed` on release 1.0, and on both layouts the floorplan targets, every own script, scan shift and
+BIST with the layout's delays, and the views with their check. In the same checkout the release run
+`signoff run signoff/bfw_eco1.toml --release` gave `SIGNOFF PASS bfw_eco1: 31 passed`, `record`
+included (`runs/release_1_1.rst`). The figures below come from that run of `c318048`; the ECO
+layout is byte for byte the one of `runs/eco1_2.rst`. Commits after `c318048` change only records
+and documents.
 
 Release 1.0 (commit `a51b2a0`, `runs/release_1.rst`) stays buildable: its RTL, testbench and
-constraints are locked and unchanged, and `make` rebuilds its layout byte for byte (`make eco`
-repeated the release's timing ECO on a copied build, before the ECO of `runs/eco1_2.rst`, and
-gave the same `11_final.odb` byte for byte).
+constraints are locked and unchanged, and the same `make signoff` rebuilt its layout byte for byte
+(the GDS apart from its header dates) and signed it off again.
 
 Open items:
 
-- The run of `make signoff` from a clean checkout of one commit, which builds release 1.0 and then
-  the ECO, was not made for release 1.1. It takes about five hours (about two and three quarters for
-  the release's flow and one for the ECO, before the sign-off runs).
 - The flow's known weakness: global route read setup -0.185 ns on the calibrated estimate and the
   sign-off extraction -0.277 ns before the timing ECO, so release 1.0's layout closed only through an
   ECO of 503 cell changes and 999 rerouted nets, at +0.037 ns. Release 1.0 is frozen, so this stays.
@@ -45,30 +41,30 @@ Open items:
 
 `signoff/pending` is empty.
 
-| Target | Specification | Measured on the ECO layout | Run | State |
+| Target | Specification | Measured on the ECO layout (release 1.1) | Run | State |
 |---|---|---|---|---|
-| Setup slack, slow corner, every mode | 0 ns or more | +0.036 ns | `runs/eco1_2.rst` | met |
-| Hold slack, every corner and mode | 0 ns or more | +0.040 ns (`shift`, fast) | `runs/eco1_2.rst` | met |
-| Slew, capacitance, fanout | Liberty's and 8 | no pin over | `runs/eco1_2.rst` | met |
-| Clock slew | 150 ps at the typical corner | 93.2 ps worst | `runs/eco1_2.rst` | met |
-| LVS, routing, antenna | clean | clean | `runs/eco1_2.rst` | met |
-| DRC | no marker | 0 (density not checked by the tool) | `runs/eco1_2.rst` | met |
-| ECO: released cells moved, cells added, nets rerouted | 0, 300 or fewer, 500 or fewer (the ECO's goals) | 0, 249, 456 | `runs/eco1_2.rst` | met |
-| Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | `runs/eco1_2.rst` (bench `workload`) | met |
-| Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | `runs/eco1_2.rst` (bench `workload`) | met |
+| Setup slack, slow corner, every mode | 0 ns or more | +0.036 ns | `runs/signoff_8.rst` | met |
+| Hold slack, every corner and mode | 0 ns or more | +0.040 ns (`shift`, fast) | `runs/signoff_8.rst` | met |
+| Slew, capacitance, fanout | Liberty's and 8 | no pin over | `runs/signoff_8.rst` | met |
+| Clock slew | 150 ps at the typical corner | 93.2 ps worst | `runs/signoff_8.rst` | met |
+| LVS, routing, antenna | clean | clean | `runs/signoff_8.rst` | met |
+| DRC | no marker | 0 (density not checked by the tool) | `runs/signoff_8.rst` | met |
+| ECO: released cells moved, cells added, nets rerouted | 0, 300 or fewer, 500 or fewer (the ECO's goals) | 0, 249, 456 | `runs/signoff_8.rst` | met |
+| Vector interval at full rate | 5 cycles or fewer | 4.992 cycles | `runs/signoff_8.rst` (bench `workload`) | met |
+| Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles | `runs/signoff_8.rst` (bench `workload`) | met |
 | Iterate phase for 256 slots | 16,000 cycles or fewer | 15,551 cycles | unit test `tb_pi_engine` | met |
-| clk_core skew over every sink | 0.6 ns or less | 0.483 ns slow, 0.352 typical, 0.293 fast | `runs/eco1_2.rst` | met |
-| clk_core insertion delay | 3.0 ns or less | 2.909 ns | `runs/eco1_2.rst` | met |
-| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.140 ns | `runs/eco1_2.rst` | met |
-| Die area | 5,455,400 um2 or less | 5,455,335 um2 | `runs/eco1_2.rst` | met |
-| Utilization of the final layout | 48% or less | 47.98% | `runs/eco1_2.rst` | met |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.477% worst rail at 103.1 mW | `runs/eco1_2.rst` | met |
-| Supply electromigration at 1.25 times | under 50% of each DC limit | 21.4% worst wire (Metal1), 7.2% worst via (TopVia2) | `runs/eco1_2.rst` | met |
-| Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.6% worst (one Via1 cut) | `runs/eco1_2.rst` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/eco1_2.rst` | met |
-| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass with zero delays, on all 8 chains of 990 to 991 flops; scan shift and BIST also with the ECO layout's delays at the slow and fast corners | `runs/eco1_2.rst` | met |
-| Synthesized cells | 64,000 or fewer (planned about 32,000) | 56,434 | `runs/eco1_2.rst` | met, over plan |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 98.9%; 30 of 30 and 16 of 20 | `runs/eco1_2.rst` | met |
+| clk_core skew over every sink | 0.6 ns or less | 0.483 ns slow, 0.352 typical, 0.293 fast | `runs/signoff_8.rst` | met |
+| clk_core insertion delay | 3.0 ns or less | 2.909 ns | `runs/signoff_8.rst` | met |
+| Macro clock pins ahead of the register mean | 0.2 ns or less | 0.140 ns | `runs/signoff_8.rst` | met |
+| Die area | 5,455,400 um2 or less | 5,455,335 um2 | `runs/signoff_8.rst` | met |
+| Utilization of the final layout | 48% or less | 47.98% | `runs/signoff_8.rst` | met |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.477% worst rail at 103.1 mW | `runs/signoff_8.rst` | met |
+| Supply electromigration at 1.25 times | under 50% of each DC limit | 21.4% worst wire (Metal1), 7.2% worst via (TopVia2) | `runs/signoff_8.rst` | met |
+| Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.6% worst (one Via1 cut) | `runs/signoff_8.rst` | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | `runs/signoff_8.rst` | met |
+| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass with zero delays, on all 8 chains of 990 to 991 flops; scan shift and BIST also with the ECO layout's delays at the slow and fast corners | `runs/signoff_8.rst` | met |
+| Synthesized cells | 64,000 or fewer (planned about 32,000) | 56,434 | `runs/signoff_8.rst` | met, over plan |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 98.9%; 30 of 30 and 16 of 20 | `runs/signoff_8.rst` | met |
 
 The cell count is 76% over the planned 32,000, mostly in the exact 16x16 multipliers of the array
 and the loader and banks of the power-iteration engine (`runs/size_study.rst`). The patched RTL
