@@ -34,6 +34,9 @@ Open items:
   sign-off extraction -0.277 ns before the timing ECO, so release 1.0's layout closed only through an
   ECO of 503 cell changes and 999 rerouted nets, at +0.037 ns. Release 1.0 is frozen, so this stays.
 - ECO `eco1` routes slowly: two detailed routes of the whole block, 57 minutes at 8 threads.
+- The GDS and the extraction that the release's timing ECO reads are remade by file date, and the
+  extraction carries its date, so a `build/` copied from another checkout reruns the timing ECO
+  once (13 minutes, the same layout byte for byte). A clean checkout is not affected.
 - Four control mutants survive and cannot be seen at the ports (`runs/eco1_2.rst`).
 - Unchecked by the tool and the own scripts: the tool's DRC does not check density (measured by
   `make check-density`, `doc/integration.rst`), the drop at 1.25 times is scaled from the workload's
