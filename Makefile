@@ -13,3 +13,4 @@ include tests/tests.mk
 all: flow
 include eco/eco1/eco1.mk
 include scripts/density.mk
+include flow/r2.mk

@@ -280,3 +280,144 @@ specification or the script, and the test or run that covers it.
      - The table cites the commit of release 1.0.
      - :doc:`spec`, releases
      - Closed
+
+Review of release 2.0
+---------------------
+
+The plan of :doc:`release_2` and :doc:`spares` was reviewed twice before the flow ran. The first
+review gave rows L1 to L7, and the second, given the requirements, the specification and the plan,
+gave rows S1 to S10. Each row gives the failing case, the change made, and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - L1
+     - Spare scan flops off the chains fail the chain checks, and a used spare stays unscanned.
+     - Serious
+     - The spare flops are clocked from leaves of their own domain, with D and reset tied, and the
+       stitcher takes them into the eight chains by place, within one flop of each other.
+     - Chain and floorplan checks, scan shift with SDF at both corners
+     - Open: R2SCAN
+   * - L2
+     - The spares' area budget was not shown; Booth's saving was a pre-freeze cell count.
+     - Serious
+     - The Booth netlist was placed and measured first, and the spare count was set from the
+       measured growth to the final layout, less the post-route ECO's share.
+     - :doc:`../runs/r2_booth`, :doc:`../runs/r2_spares`; floorplan check of the spare count
+     - Open: R2AREA
+   * - L3
+     - No spare antenna diodes, which ``eco1`` needed.
+     - Serious
+     - Two unconnected ``sg13g2_antennanp`` in every cluster.
+     - Release 2.1's antenna check
+     - Open until release 2.1
+   * - L4
+     - No spare delay cells, which ``eco1`` needed for scan hops between the two clock trees.
+     - Serious
+     - One ``sg13g2_dlygate4sd3_1`` in every cluster, with the dense clusters near the APB
+       register file, status transfer and sequencer.
+     - Release 2.1's shift hold at the fast corner
+     - Open until release 2.1
+   * - L5
+     - The offset from global route to extraction has measured 0.133 ns pessimistic and 0.058 and
+       0.092 ns optimistic, so a fixed margin is no mechanism.
+     - Serious
+     - The worst global-route paths were read and fixed where they lie, and the post-route ECO
+       stays in the flow with its area in the budget.
+     - :doc:`../runs/r2_closure`; global-route and ECO figures of the release 2.0 records
+     - Open: R2CLOSE
+   * - L6
+     - CI would pass 20 minutes.
+     - Minor
+     - CI places release 2.0 in place of release 1.0 and shares ``bfw_eco1``'s function checks.
+     - CI time
+     - Open: R2CI
+   * - L7
+     - The clock arrival moves with a new tree, so release 2.0 is a drop-in for the floorplan but
+       not for timing.
+     - Minor
+     - The integration notes give release 2.0's clock arrival and port timing beside release
+       1.x's, and tell the chip to re-time with the 2.0 views.
+     - ``check-views`` on the 2.0 layout; :doc:`integration`
+     - Open: R2VIEWS
+   * - S1
+     - The spare gates, diodes and ties were made dont_touch before ``global_connect``, which skips
+       dont_touch cells, so 1,620 of them had no supply.
+     - Serious
+     - The spare step connects supplies first, counts unpowered pins and fails on any.
+     - Placement log; ``grid`` on the 2.0 layout
+     - Open: R2GRID
+   * - S2
+     - ``eco1`` added 33 registers on ``clk_core`` and 16 on ``pclk``, but the status transfer's
+       dense clusters had ``pclk`` flops although its registers are mostly on ``clk_core``, and
+       the capacity check pooled both clocks.
+     - Serious
+     - The APB register file's dense points are on ``pclk`` and the others take the clock of most
+       registers within a pitch. The check counts each clock against its own need (33 and 16).
+     - ``r2-check-floorplan``, item ``spare units``
+     - Open: R2UNITS
+   * - S3
+     - The placed layout with spares, grown as release 1.0 grew, would end over 48%.
+     - Serious
+     - The spare count was cut to fit the growth measured on release 2.0's own global route, less
+       the post-route ECO's share.
+     - :doc:`../runs/r2_spares`; floorplan step of the sign-off on the final layout
+     - Open: R2AREA
+   * - S4
+     - The leaf-balance change was not in the flow, and the closure targets were checked nowhere.
+     - Serious
+     - The tighter leaf balance was tried and dropped (its tree stage did not finish in 25
+       minutes). Setup repair at global route may buffer in release 2.0, and the run records
+       give both targets against their figures.
+     - :doc:`../runs/r2_closure`
+     - Open: R2CLOSE
+   * - S5
+     - The ``[frozen]`` start is rebuilt by the same scripts as release 2.0 and compared only
+       ports, pins, pin order and outline, not macro places or the grid.
+     - Serious
+     - The start is release 1.0's power-grid stage with the top-metal layers held. The floorplan
+       check compares every macro's place and orientation with it, and the 1.x layouts are
+       rebuilt from a clean checkout and compared byte for byte with the recorded ones.
+     - ``frozen``; floorplan check ``reference``; :doc:`../runs/r2_signoff_1`
+     - Open: R2FROZEN
+   * - S6
+     - Dense spare flops could be stitched into chains far from their clusters.
+     - Minor
+     - The spares are put down before the stitcher, which takes them into the chains by place.
+     - Chain lengths in the placement log; shift hold cells
+     - Open: R2STITCH
+   * - S7
+     - A channel spare flop on a port-register leaf would stop the tree stage from delaying that
+       leaf towards its macro.
+     - Minor
+     - The tree stage leaves spare flops out of the test for a leaf that feeds macros only.
+     - Tree-stage log: registers that drive macro inputs and their delay buffers
+     - Open: R2LEAF
+   * - S8
+     - Reach is measured straight through the macros.
+     - Minor
+     - Stated as Manhattan distance between centres; the channel clusters serve the registers
+       beside the macros.
+     - Floorplan check ``spare reach``
+     - Accepted as stated
+   * - S9
+     - The logic checks had not seen spare registers.
+     - Minor
+     - ``structure``, ``frozen``, ``equiv``, ``crossings`` and ``rtl`` were run on the first
+       global-routed 2.0 netlist with its spares, and passed.
+     - ``signoff run --only`` on the global-routed netlist; the whole sign-off run
+     - Open: R2LOGIC
+   * - S10
+     - The Booth decision was contradicted in the flow's comments and had no run record.
+     - Minor
+     - The comments say the switch is a trial that no release sets, and the trial has its record.
+     - :doc:`../runs/r2_booth`
+     - Closed

@@ -30,6 +30,8 @@ set band [ord::microns_to_dbu $::env(TIE_BAND)]
 foreach tie [$block getInsts] {
     set master [$tie getMaster]
     if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    # Spare cells' ties (release 2.0) are dont_touch and each serves one cluster
+    if {[$tie isDoNotTouch]} continue
     set output ""
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -543,7 +545,8 @@ dict for {name target} $leaves {
     foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
         if {[[$iterm getMTerm] getName] ne "CLK"} continue
         set sink [$iterm getInst]
-        if {![dict exists $port_registers [$sink getName]] || ![feeds_macros_only [[$sink findITerm Q] getNet]]} {
+        # A spare flop (release 2.0) drives only a scan input, so it leaves the leaf pure
+        if {![string match spare_* [$sink getName]] && (![dict exists $port_registers [$sink getName]] || ![feeds_macros_only [[$sink findITerm Q] getNet]])} {
             set pure 0
         }
         lappend sinks "[$sink getName]/CLK"

@@ -12,7 +12,15 @@ YOSYS ?= yosys
 SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 CLOCK_PERIOD_PS := 7142
 
-export RUN_DIR TOP LANES THREADS SOURCES CLOCK_PERIOD_PS DONT_USE ABC_SCRIPT
+# SYNTH_BOOTH=1 maps multipliers with Booth encoding (the trial of runs/r2_booth, not adopted).
+# SPARES=1 puts release 2.0's spare cells down in the placement stage, and PLACE_RECOVER sizes down
+# the cells with more setup slack than it gives at the end of placement (flow/r2.mk).
+SYNTH_BOOTH ?=
+SPARES ?=
+PLACE_RECOVER ?=
+GRT_SETUP_MOVES ?=
+
+export RUN_DIR TOP LANES THREADS SOURCES CLOCK_PERIOD_PS DONT_USE ABC_SCRIPT SYNTH_BOOTH SPARES PLACE_RECOVER GRT_SETUP_MOVES
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 export UTILIZATION GROWTH CORE_WIDTH CORE_HEIGHT DIE_MARGIN PIN_CHANNEL BAND_HEIGHT MACRO_HALO
 export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL SCAN_CHAINS PEAK_POWER_MW POWER_MARGIN
@@ -59,7 +67,7 @@ eco: $(ECO_DIR)/11_final.odb $(ECO_DIR)/11_final.gds
 
 # 1 synthesis
 $(RUN_DIR)/1_synth.key: FORCE
-	$(call stage_key,$@,$(SOURCES) flow/synth.tcl $(ABC_SCRIPT) $(SLOW_LIBS),$(TOP) $(LANES) $(DONT_USE) $(CLOCK_PERIOD_PS))
+	$(call stage_key,$@,$(SOURCES) flow/synth.tcl $(ABC_SCRIPT) $(SLOW_LIBS),$(TOP) $(LANES) $(DONT_USE) $(CLOCK_PERIOD_PS)$(if $(filter 1,$(SYNTH_BOOTH)), booth))
 
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.key
 	@echo "synth: $(TOP) LANES=$(or $(LANES),default) into $(RUN_DIR)"
@@ -89,7 +97,7 @@ $(RUN_DIR)/6_pdn.key: $(RUN_DIR)/5_scan.odb FORCE
 
 # 7 placement
 $(RUN_DIR)/7_place.key: $(RUN_DIR)/6_pdn.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/place.tcl flow/stitch.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/place.tcl flow/stitch.tcl $(SDC_FILES)$(if $(filter 1,$(SPARES)), flow/spares.tcl),$(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS)$(if $(filter 1,$(SPARES)), $(SPARE_SETTINGS))$(if $(PLACE_RECOVER), recover $(PLACE_RECOVER)))
 
 # 8 to 11 clock tree, routing and final views
 $(RUN_DIR)/8_cts.key: $(RUN_DIR)/7_place.odb FORCE
@@ -99,7 +107,7 @@ $(RUN_DIR)/8_repair.key: $(RUN_DIR)/8_cts.odb FORCE
 $(RUN_DIR)/8_shift.key: $(RUN_DIR)/8_repair.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/shift.tcl $(SDC_FILES),$(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(RUN_DIR)/9_grt.key: $(RUN_DIR)/8_shift.odb FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/grt.tcl flow/clock_report.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_GATE) $(GRT_HOLD_GATE) $(GRT_SETUP_MARGIN) $(HOLD_BUFFER_PERCENT))
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/grt.tcl flow/clock_report.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_GATE) $(GRT_HOLD_GATE) $(GRT_SETUP_MARGIN) $(HOLD_BUFFER_PERCENT)$(if $(GRT_SETUP_MOVES), $(GRT_SETUP_MOVES)))
 $(RUN_DIR)/10_drt.key: $(RUN_DIR)/9_grt.odb FORCE
 	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/drt.tcl,$(FILL_CELLS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
 $(RUN_DIR)/11_final.key: $(RUN_DIR)/10_drt.odb FORCE
@@ -108,13 +116,15 @@ $(RUN_DIR)/11_final.key: $(RUN_DIR)/10_drt.odb FORCE
 # 12 timing ECO on the routed database, timed on the sign-off tool's extraction of each corner,
 # since the flow's own extraction read setup 0.4 ns better at the slow corner. Its routed database
 # goes to ECO_DIR as 10_drt.odb, and the final stage and the GDS then run there as in RUN_DIR.
-ROUTE_PARASITICS := $(BUILD)/signoff/route/parasitics
+SIGNOFF_CONFIG ?= signoff/bfw.toml
+ROUTE_SIGNOFF ?= $(BUILD)/signoff/route
+ROUTE_PARASITICS := $(ROUTE_SIGNOFF)/parasitics
 ECO_SPEF_SLOW ?= $(ROUTE_PARASITICS)/slow_1p08V_125C.spef
 ECO_SPEF_FAST ?= $(ROUTE_PARASITICS)/fast_1p32V_m40C.spef
 $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(RUN_DIR)/11_final.gds
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/bfw.toml -D layout=$(RUN_DIR) --only parasitics --out $(BUILD)/signoff/route > $(BUILD)/signoff/route.log 2>&1; \
-	tail -n 3 $(BUILD)/signoff/route.log; test -f $(ECO_SPEF_SLOW) -a -f $(ECO_SPEF_FAST)
+	@mkdir -p $(ROUTE_SIGNOFF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(RUN_DIR) --only parasitics --out $(ROUTE_SIGNOFF) > $(ROUTE_SIGNOFF).log 2>&1; \
+	tail -n 3 $(ROUTE_SIGNOFF).log; test -f $(ECO_SPEF_SLOW) -a -f $(ECO_SPEF_FAST)
 export ECO_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MACRO_SLEW ECO_ANTENNA_ROUNDS ECO_REPAIR ECO_SETUP_MARGIN ECO_SETUP_ROUNDS ECO_CLOCK_SLEW ECO_SKEW_BUFFERS ECO_SETUP_BUFFER ECO_DRIVE_SLEW ECO_CAP_MARGIN
 $(ECO_DIR)/10_drt.key: $(RUN_DIR)/11_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
 	$(call stage_key,$@,$< $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/common.tcl flow/layer_rc.tcl flow/clock_report.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(ECO_ANTENNA_ROUNDS) $(ECO_MACRO_SLEW) $(ECO_REPAIR) $(ECO_SETUP_MARGIN) $(ECO_SETUP_ROUNDS) $(ECO_CLOCK_SLEW) $(ECO_SKEW_BUFFERS) $(ECO_SETUP_BUFFER) $(ECO_DRIVE_SLEW) $(ECO_CAP_MARGIN))
@@ -190,16 +200,17 @@ $(IMAGE_DIR)/final.png: $(FINAL_DIR)/11_final.odb flow/image.py
 
 include flow/views.mk
 
-# Sign-off from a clean checkout: the whole flow to GDS, the pictures, the sign-off tool, then the
-# floorplan targets, the project's own checks and the hand-off views, which read the tool's parasitics,
-# and the same for the layout of ECO eco1, which may run beside it (make -j2 signoff). Each step runs
-# whatever the one before gave, and the target fails if any of them failed.
+# Sign-off of releases 1.0 and 1.1 from a clean checkout: the whole flow to GDS, the pictures, the
+# sign-off tool, then the floorplan targets, the project's own checks and the hand-off views, which
+# read the tool's parasitics, and the same for the layout of ECO eco1, which may run beside it
+# (make -j2 signoff-1x). Each step runs whatever the one before gave, and the target fails if any of
+# them failed. make signoff signs off release 2.0 (flow/r2.mk).
 SIGNOFF_OUT := $(BUILD)/signoff/bfw
 RELEASE_STATUS := $(foreach step,tool floorplan checks sdf views,$(BUILD)/signoff/$(step).status)
-.PHONY: signoff signoff-release
-signoff: signoff-release signoff-eco1
-	@if grep -qv '^0$$' $(BUILD)/signoff/*.status; then echo "signoff: failed"; exit 1; fi
-	@echo "signoff: every step passed"
+.PHONY: signoff-1x signoff-release
+signoff-1x: signoff-release signoff-eco1
+	@if grep -qv '^0$$' $(RELEASE_STATUS) $(BUILD)/signoff/eco1-*.status; then echo "signoff: failed"; exit 1; fi
+	@echo "signoff: releases 1.0 and 1.1, every step passed"
 
 signoff-release: $(FINAL_DIR)/11_final.gds images
 	@mkdir -p $(BUILD)/signoff

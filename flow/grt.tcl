@@ -34,7 +34,11 @@ global_route -congestion_iterations 50 -congestion_report_file $run/9_grt_conges
 # global-route parasitics. Rebuffering is left out here, because every new buffer reroutes its nets
 # at once, and a pass with it took over ten minutes. Setup reads 0.133 ns worse here than at sign-off.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
+set moves "sizeup,swap"
+if {[info exists ::env(GRT_SETUP_MOVES)] && $::env(GRT_SETUP_MOVES) ne ""} {
+    set moves $::env(GRT_SETUP_MOVES)
+}
+repair_timing -setup -setup_margin 0.0 -sequence $moves
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_GATE) -setup_margin 0.0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_case_analysis 0 [get_ports scan_en]

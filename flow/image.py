@@ -33,6 +33,27 @@ while not layers.at_end():
         properties.visible = False
         view.set_layer_properties(layers, properties)
     layers.next()
+
+# Optional marks, such as the spare clusters of release 2.0: a file of boxes in um, one a line,
+# drawn in red over the layout (-rd marks_file=FILE)
+if "marks_file" in globals():
+    layout = view.cellview(0).layout()
+    top = layout.top_cell()
+    mark_layer = layout.layer(pya.LayerInfo(1000, 0, "marks"))
+    boxes = 0
+    with open(marks_file) as marks:
+        for line in marks:
+            x0, y0, x1, y1 = map(float, line.split())
+            top.shapes(mark_layer).insert(pya.DBox(x0, y0, x1, y1))
+            boxes += 1
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xFF0000
+    properties.frame_color = 0xFF0000
+    properties.dither_pattern = 0
+    properties.width = 2
+    view.insert_layer(view.end_layers(), properties)
+    print(f"image: {boxes} marks from {marks_file}")
 view.zoom_fit()
 
 # Save a small picture, about 800 pixels wide

@@ -7,6 +7,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Global placement, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Spare cells of release 2.0, whose flops the stitcher then takes into the chains
+if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
+    source flow/spares.tcl
+}
+
 # Stitch scan chains by place
 source flow/stitch.tcl
 
@@ -21,6 +26,12 @@ estimate_parasitics -placement
 # Leave rebuffering out, which strung long buffer chains on side paths here
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
 detailed_placement
+
+# Release 2.0 recovers area by sizing down cells with more setup slack than PLACE_RECOVER (ns)
+if {[info exists ::env(PLACE_RECOVER)] && $::env(PLACE_RECOVER) ne ""} {
+    repair_timing -recover_power 100 -setup_margin $::env(PLACE_RECOVER)
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -28,8 +28,13 @@ foreach source $::env(SOURCES) {
 read_slang --top $::env(TOP) {*}$sources
 hierarchy -check -top $::env(TOP)
 
-# Elaborate and optimize, without the RTL's assertions
-synth -flatten -top $::env(TOP) -run :fine
+# Elaborate and optimize, without the RTL's assertions. SYNTH_BOOTH=1 maps multipliers to radix-4
+# Booth-encoded partial products, a trial that no release takes (runs/r2_booth).
+set booth {}
+if {[info exists ::env(SYNTH_BOOTH)] && $::env(SYNTH_BOOTH) eq "1"} {
+    set booth -booth
+}
+synth -flatten -top $::env(TOP) {*}$booth -run :fine
 chformal -remove
 delete {t:$print}
 # Map carry chains to parallel prefix adders, since ripple carries miss the period at the slow corner.

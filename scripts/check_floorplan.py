@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("--stage", choices=["place", "final"], default="place")
 parser.add_argument("--config", default="flow/config.mk")
+parser.add_argument("--reference", help="a database whose outline and macro places and orientations the layout must keep (release 2.0: release 1.0's)")
+parser.add_argument("--spares", help="settings of the spare cells (release 2.0: flow/r2.mk); without it the layout must have none")
 args = parser.parse_args()
 
 failures = []
@@ -114,6 +116,21 @@ for inst in weight:
         problems.append(f"{inst.getName()} pins face south")
 judge("macros", not problems, "; ".join(problems) or "12 covariance macros in facing pairs, 2 weight macros at the south corners")
 
+# Macro places, orientations and outline of the reference
+if args.reference:
+    reference_db = odb.dbDatabase.create()
+    odb.read_db(reference_db, args.reference)
+    reference = reference_db.getChip().getBlock()
+    kept = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in reference.getInsts() if inst.getMaster().isBlock()}
+    here = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in macros}
+    moved = sorted(name for name in set(kept) | set(here) if kept.get(name) != here.get(name))
+    same_outline = (reference.getDieArea().ll(), reference.getDieArea().ur(), reference.getCoreArea().ll(), reference.getCoreArea().ur()) == \
+        (die.ll(), die.ur(), core.ll(), core.ur())
+    judge("reference", not moved and same_outline and kept,
+          (f"{len(moved)} macros moved, turned or missing against {args.reference}, first {moved[0]}" if moved else
+           f"{len(kept)} macros in place and orientation, die and core as in {args.reference}")
+          + ("" if same_outline else ", outline differs"))
+
 # Sample-bus band free of macros under the columns
 column = max((6 * m.getMaster().getHeight() + 3 * 80 * to_dbu for m in covariance), default=0)
 band_top = core.yMax() - column
@@ -213,6 +230,161 @@ if flops and len(seen) != len(flops):
 if lengths and max(lengths) - min(lengths) > 1:
     problems.append(f"lengths {min(lengths)} to {max(lengths)}")
 judge("scan", not problems and len(flops) > 0, "; ".join(problems) or f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+
+# Spare cells (release 2.0, doc/spares.rst): named spare_ZONE_INDEX_CELL_K by flow/spares.tcl
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def read_make(path):
+    """Assignments of a makefile, lines joined at a trailing backslash."""
+    values = {}
+    with open(path) as source:
+        text = source.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        found = re.match(r"^(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if found:
+            values[found.group(1)] = " ".join(found.group(2).split())
+    return values
+
+
+spare_insts = [inst for inst in insts if re.match(r"spare_[a-z]+_\d+_", inst.getName())]
+if not args.spares:
+    judge("spares", not spare_insts, f"{len(spare_insts)} spare cells, none planned")
+else:
+    plan = read_make(args.spares)
+    gates = plan["SPARE_GATES"].split()
+    template = {gates[k][len("sg13g2_"):]: int(gates[k + 1]) for k in range(0, len(gates), 2)}
+    flop_cell = plan["SPARE_FLOP"]
+    clusters = {}
+    for inst in spare_insts:
+        zone, index, kind = re.match(r"spare_([a-z]+)_(\d+)_(.*)_\d+$", inst.getName()).groups()
+        clusters.setdefault((zone, index), []).append((kind, inst))
+    problems = []
+    spread = float(plan["SPARE_SPREAD"]) * to_dbu
+    centres = {}
+    for (zone, index), members in sorted(clusters.items()):
+        name = f"spare_{zone}_{index}"
+        counts = {}
+        for kind, inst in members:
+            counts[kind] = counts.get(kind, 0) + 1
+        flop_count = int(plan["SPARE_FLOPS"] if zone in ("grid", "chan") else plan["SPARE_DENSE_FLOPS"])
+        wanted = dict(template, flop=flop_count)
+        got = {kind: count for kind, count in counts.items() if not kind.startswith("tie")}
+        if got != wanted:
+            problems.append(f"{name} holds {got}")
+        places = [centre(inst) for kind, inst in members]
+        cx, cy = sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places)
+        centres[(zone, index)] = (cx, cy)
+        far = [inst.getName() for (kind, inst), (x, y) in zip(members, places) if abs(x - cx) + abs(y - cy) > spread]
+        if far:
+            problems.append(f"{name}: {len(far)} cells over {plan['SPARE_SPREAD']} um from the cluster, {far[0]}")
+        for kind, inst in members:
+            master = inst.getMaster().getName()
+            if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "FIXED"):
+                problems.append(f"{inst.getName()} not placed")
+            if kind == "flop":
+                if master != flop_cell:
+                    problems.append(f"{inst.getName()} is {master}")
+                ties = {pin: inst.findITerm(pin).getNet() for pin in ("D", "RESET_B")}
+                for pin, tie in (("D", "sg13g2_tielo"), ("RESET_B", "sg13g2_tiehi")):
+                    net = ties[pin]
+                    drivers = [i.getInst().getMaster().getName() for i in net.getITerms() if i.isOutputSignal()] if net else []
+                    if drivers != [tie]:
+                        problems.append(f"{inst.getName()}/{pin} not on {tie}")
+                clock = inst.findITerm("CLK").getNet()
+                if clock is None:
+                    problems.append(f"{inst.getName()} has no clock")
+                continue
+            if not inst.isDoNotTouch():
+                problems.append(f"{inst.getName()} is not dont_touch")
+            if kind.startswith("tie") or kind.startswith("antenna"):
+                continue
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                net = iterm.getNet()
+                drivers = [i.getInst().getMaster().getName() for i in net.getITerms() if i.isOutputSignal()] if net else []
+                if drivers != ["sg13g2_tielo"]:
+                    problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} not tied low")
+    grid = sum(1 for zone, index in clusters if zone in ("grid", "chan"))
+    dense = len(clusters) - grid
+    if grid != int(plan["SPARE_GRID_CLUSTERS"]) or dense != int(plan["SPARE_DENSE_CLUSTERS"]):
+        problems.append(f"{grid} grid and channel and {dense} dense clusters, planned {plan['SPARE_GRID_CLUSTERS']} and {plan['SPARE_DENSE_CLUSTERS']}")
+    spare_area = sum(map(area, spare_insts)) / to_dbu / to_dbu
+    judge("spares", not problems and clusters, "; ".join(problems[:8]) or
+          f"{grid} grid and channel and {dense} dense clusters of {len(spare_insts)} cells, {spare_area:.0f} um2, each as planned and within {plan['SPARE_SPREAD']} um")
+
+    # Reach: every register has a cluster within SPARE_REACH; the clusters within SPARE_UNIT_REACH of
+    # the APB register file, the status transfer and the sequencer hold a change of eco1's size
+    reach = float(plan["SPARE_REACH"]) * to_dbu
+    worst = 0
+    registers = [inst for inst in flops if not inst.getName().startswith("spare_")]
+    points = list(centres.values())
+    for inst in registers:
+        x, y = centre(inst)
+        worst = max(worst, min(abs(x - cx) + abs(y - cy) for cx, cy in points) if points else float("inf"))
+    judge("spare reach", worst <= reach, f"every one of {len(registers)} registers within {um(worst):.0f} um of a cluster (Manhattan), limit {plan['SPARE_REACH']} um")
+    unit_reach = float(plan["SPARE_UNIT_REACH"]) * to_dbu
+    need = dict(zip(("clk_core flop", "pclk flop", "gate", "delay", "diode"), map(int, plan["SPARE_UNIT_NEED"].split())))
+    # The units as flow/spares.tcl finds them: cdc_stat, seq with the registers named after its
+    # outputs, and the APB register file as every other pclk register
+    def clock_root(net):
+        for _ in range(64):
+            if net is None or net.getName() in ("clk_core", "pclk_int"):
+                break
+            driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+            if driver is None:
+                return None
+            master = driver.getInst().getMaster().getName()
+            pin = "CLK" if "lgcp" in master else "A0" if master.startswith("sg13g2_mux2") else "A"
+            source = driver.getInst().findITerm(pin)
+            net = source.getNet() if source else None
+        return net.getName() if net is not None else None
+
+    patterns = {"stat": [r"u_cdc_stat\."], "seq": [r"u_seq\.", r"phase", r"pi_start", r"bist_start", r"wgt_avail"]}
+
+    def unit_of(inst):
+        for unit, unit_patterns in patterns.items():
+            if any(re.match(p, inst.getName()) for p in unit_patterns):
+                return unit
+        return "apb" if clock_root(inst.findITerm("CLK").getNet()) == "pclk_int" else None
+
+    by_unit = {}
+    for inst in registers:
+        by_unit.setdefault(unit_of(inst), []).append(inst)
+    near = set()
+    unit_problems = []
+    described = []
+    for unit in ("apb", "stat", "seq"):
+        members = by_unit.get(unit, [])
+        if not members:
+            unit_problems.append(f"no register of {unit}")
+            continue
+        ux = sum(centre(i)[0] for i in members) / len(members)
+        uy = sum(centre(i)[1] for i in members) / len(members)
+        mine = {key for key, (cx, cy) in centres.items() if abs(cx - ux) + abs(cy - uy) <= unit_reach}
+        near |= mine
+        described.append(f"{unit} ({len(members)} registers) {len(mine)}")
+    have = dict.fromkeys(need, 0)
+    for key in near:
+        for kind, inst in clusters[key]:
+            master = inst.getMaster().getName()
+            if kind == "flop":
+                have["pclk flop" if clock_root(inst.findITerm("CLK").getNet()) == "pclk_int" else "clk_core flop"] += 1
+            elif "dly" in master:
+                have["delay"] += 1
+            elif "antenna" in master:
+                have["diode"] += 1
+            elif not kind.startswith("tie"):
+                have["gate"] += 1
+    short = [f"{have[k]} {k}s" for k in need if have[k] < need[k]]
+    if short:
+        unit_problems.append("the clusters near the units hold only " + ", ".join(short))
+    judge("spare units", not unit_problems, "; ".join(unit_problems) or
+          f"{len(near)} clusters within {plan['SPARE_UNIT_REACH']} um of a unit's centre (" + ", ".join(described) + "): "
+          + ", ".join(f"{have[k]} {k}s" for k in need) + f", against {plan['SPARE_UNIT_NEED']} for a change of eco1's size")
 
 # Signal routing on Metal1 to Metal5
 above = set()

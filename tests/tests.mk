@@ -29,4 +29,13 @@ eco1-derive: $(BUILD)/eco1/patch.json
 signoff-early: place
 	$(SIGNOFF) run signoff/bfw.toml --early $(BUILD)/flow/7_place.odb --out $(BUILD)/signoff-early
 
-ci: test-model unit unit-eco1 signoff-function signoff-function-eco1 eco1-derive check-floorplan check-floorplan-bad signoff-early
+# The locked files against every configuration. bfw_eco1's lock runs with its function checks.
+.PHONY: signoff-lock
+signoff-lock:
+	$(SIGNOFF) run signoff/bfw.toml --only lock --out $(BUILD)/signoff-lock
+	$(SIGNOFF) run signoff/bfw_r2.toml --only lock --out $(BUILD)/signoff-lock-r2
+
+# Release 2.0 has release 1.1's RTL and testbench, so bfw_eco1's function checks cover its design;
+# its own synthesis, placement with the spares, floorplan check and early sign-off stand in for
+# release 1.0's placement, which make still rebuilds
+ci: test-model unit unit-eco1 signoff-lock signoff-function-eco1 eco1-derive r2-check-floorplan r2-check-floorplan-bad r2-signoff-early

@@ -7,7 +7,8 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("out")
-parser.add_argument("--fault", choices=["macro_in_band", "pin_on_wrong_edge", "short_chain", "flipped_macro", "wire_above"], required=True)
+parser.add_argument("--fault", choices=["macro_in_band", "pin_on_wrong_edge", "short_chain", "flipped_macro", "wire_above",
+                                        "spare_missing", "spare_moved", "spare_untied", "spare_unchained"], required=True)
 args = parser.parse_args()
 
 tech = Tech()
@@ -55,5 +56,30 @@ elif args.fault == "wire_above":
     encoder.addPoint(x, y)
     encoder.addPoint(x + 50 * to_dbu, y)
     encoder.end()
+elif args.fault.startswith("spare_"):
+    # Spare faults (release 2.0): a cell of the first cluster removed, moved 200 um away, a gate
+    # input taken off its tie, or a spare flop taken out of its chain
+    spares = sorted((i for i in block.getInsts() if i.getName().startswith("spare_")), key=lambda i: i.getName())
+    gate = next(i for i in spares if "_nand2_" in i.getName())
+    flop = next(i for i in spares if "_flop_" in i.getName())
+    gate.setDoNotTouch(False)
+    for iterm in gate.getITerms():
+        if iterm.getNet() is not None:
+            iterm.getNet().setDoNotTouch(False)
+    if args.fault == "spare_missing":
+        odb.dbInst_destroy(gate)
+    elif args.fault == "spare_moved":
+        x, y = gate.getLocation()
+        gate.setLocation(x + 200 * to_dbu, y)
+    elif args.fault == "spare_untied":
+        gate.findITerm("A").disconnect()
+    elif args.fault == "spare_unchained":
+        scan_in = flop.findITerm("SCD").getNet()
+        scan_out = flop.findITerm("Q").getNet()
+        loads = [i for i in scan_out.getITerms() if i.getMTerm().getName() == "SCD"]
+        flop.findITerm("SCD").disconnect()
+        for load in loads:
+            load.disconnect()
+            load.connect(scan_in)
 print(f"perturb: {args.fault} planted in {args.out}")
 design.writeDb(args.out)

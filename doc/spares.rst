@@ -1,0 +1,125 @@
+Spare cells of release 2.0
+==========================
+
+Release 2.0 carries spare cells in its base layers, so that a fault found after tape-out can be
+fixed by a change of metal alone (:doc:`release_2`). The placement stage puts them down with
+``flow/spares.tcl`` after global placement, before the scan stitcher, with the settings in
+``flow/r2.mk``. ``make r2-check-floorplan`` and the sign-off's floorplan step hold the layout to
+them (``scripts/check_floorplan.py --spares flow/r2.mk``).
+
+Cluster contents
+----------------
+
+Every cluster holds the same gates, delay cell and diodes. Grid and channel clusters hold one
+spare flop, dense clusters two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - For
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 21.8
+     - any two-input function, with an inversion
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 18.1
+     - and-or and or-and terms, enables
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.1
+     - selects, register hold loops
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+     - compares, counter bits, parity
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 23.6
+     - buffers at two drives, for a long or loaded net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 16.3
+     - hold on a new path, such as a scan hop between the ``clk_core`` and ``pclk`` trees
+   * - ``sg13g2_antennanp``
+     - 2
+     - 10.9
+     - antenna repair of a rerouted net (unconnected)
+   * - ``sg13g2_sdfrbpq_1``
+     - 1 (grid, channel) or 2 (dense)
+     - 63.5 each
+     - a register, with reset and scan
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - 7.3 each
+     - every gate input and flop D on a tie low, the flops' RESET_B on a tie high, at most 8
+       pins a tie cell (the kit's fanout limit)
+
+A grid cluster takes 216 um2 and a dense one 279 um2.
+
+A cluster's cells start on one point and are legalized among the placed cells nearby; the floorplan
+check holds every cell within 40 um of its cluster's centre.
+
+Where they are
+--------------
+
+* **Grid**: points at a 350 um pitch over the core, starting 175 um in from its corner, where the
+  point is at least 20 um from every macro and 10 um inside the core.
+* **Channels**: the pin channels between facing macros, 80 um high, hold the macros' port and
+  BIST collar registers, which the grid leaves far from any point. Clusters go along each
+  channel's middle at the grid's pitch.
+* **Dense**: points at a 60 um pitch within 170 um (Manhattan) of the centres of the APB register
+  file, the status transfer and the sequencer, dropped where a point lies within 60 um of an
+  earlier one. The units are found by their registers: the status transfer is ``cdc_stat``, the
+  sequencer ``seq`` with the registers that synthesis named after its outputs (``phase``,
+  ``pi_start``, ``bist_start``, ``wgt_avail``), and the APB register file every other register on
+  the ``pclk`` tree. The APB register file's points have ``pclk`` flops, and the others the clock
+  of most registers within 60 um, which is ``clk_core`` round the status transfer and the
+  sequencer.
+
+Counts, area and reach
+----------------------
+
+The figures below are those of the placed database; the run records give the final layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Grid and channel clusters, dense clusters
+     - 55 and 26 (``SPARE_GRID_CLUSTERS``, ``SPARE_DENSE_CLUSTERS``)
+   * - Spare cells with their ties, area
+     - 1,727 cells, 21,492 um2
+   * - Spare flops
+     - 107, in the eight chains
+   * - Reach: every register within this distance of a cluster's centre (Manhattan)
+     - 400 um (``SPARE_REACH``); 317 um measured on the placed database
+   * - Capacity: the clusters within 200 um of a unit's centre together hold at least
+     - 49 flops, 200 gates, 6 delay cells and 4 diodes, a change of ``eco1``'s size
+       (``SPARE_UNIT_NEED``); 54, 336, 28 and 56 measured on the placed database
+
+The count was set from the headroom under 48% that the layout without spares left, less the share
+of the post-route timing ECO; the run records give both.
+
+Using a spare in a metal-only ECO
+---------------------------------
+
+A gate: take its inputs off the tie net and connect them to the new drivers, connect its output,
+and leave the tie cell with its remaining loads. Both the gate and the tie net are dont_touch, so
+the ECO script clears dont_touch on them first (OpenDB refuses to move a pin of a dont_touch net).
+Unused inputs of the new function stay tied.
+
+A flop: it is already clocked from a leaf of its domain, in a chain, and on ``scan_en``. Connect D
+to the new logic in place of its tie low, and RESET_B to the domain's reset in place of its tie
+high if the new register has a reset. Its clock, scan input and scan output stay as they are, so
+every chain keeps its length and order and the scan test of the base layers still holds. A flop
+needed on the other domain than the one its cluster has must take its clock from a leaf of that
+domain, which moves it off its balanced leaf: time it with the new views.
+
+A diode: connect its pin to the net whose rerouted wire breaks the antenna rule.
+
+A delay cell: put it in series with the D or SCD input that misses hold.

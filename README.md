@@ -24,8 +24,12 @@ included (`runs/release_1_1.rst`). The figures below come from that run of `c318
 layout is byte for byte the one of `runs/eco1_2.rst`. Commits after `c318048` change only records
 and documents.
 
+Release 2.0, a new base with spare cells for metal-only ECOs (`doc/release_2.rst`,
+`doc/spares.rst`), is being built: `make signoff` now builds and signs off release 2.0, and
+`make signoff-1x` releases 1.0 and 1.1. Its figures are not in yet.
+
 Release 1.0 (commit `a51b2a0`, `runs/release_1.rst`) stays buildable: its RTL, testbench and
-constraints are locked and unchanged, and the same `make signoff` rebuilt its layout byte for byte
+constraints are locked and unchanged, and the same `make signoff` (now `make signoff-1x`) rebuilt its layout byte for byte
 (the GDS apart from its header dates) and signed it off again.
 
 Open items:
@@ -78,15 +82,18 @@ afresh. The layout keeps release 1.0's gates, and `equiv` proves them against th
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, unit tests of the release and of the ECO, the sign-off tool's lock, design and bench checks of the release, lock, design, bench, coverage and mutants of the ECO's patched design, the ECO's patch applied, synthesized and compared, the flow through placement, the floorplan check and the early sign-off run. About 20 minutes. |
+| `make ci` | The test command: model tests, unit tests of the release and of the ECO, the sign-off tool's lock against every configuration, design, bench, coverage and mutants of the ECO's patched design (release 1.1's and 2.0's function), the ECO's patch applied, synthesized and compared, release 2.0's synthesis and placement with its spare cells, the floorplan and spare check with its planted faults, and the early sign-off run of release 2.0. About 20 minutes. |
 | `make place` | Synthesis, floorplan, macros, pins, scan replacement, power grid and placement into `build/flow/`. |
 | `make bench` | Every testbench run on the RTL with Verilator (`LANES=3` for the three-lane build). |
 | `make test-bist-fault` | BIST on macro models with a fault in each of the 14 macros. |
 | `make eco` | The routed layout, the sign-off tool's parasitics of it, and the timing ECO into `build/flow/eco/`, the delivered layout. |
 | `make views` | The hand-off views of the release 1.0 layout into `build/views/` and of the ECO layout into `build/views-eco1/` (`doc/integration.rst`), and `make check-views` compares the timing views with the block. |
 | `make eco1` | ECO `eco1` (release 1.1): the patch applied to a copy in `build/eco1/src/`, its synthesis, the change derived from the two netlists, and the ECO on the release's routed database into `build/eco1/11_final.{odb,def,v,gds}` (`doc/eco1.rst`). |
-| `make signoff` | Both layouts: the whole flow to the release's GDS and ECO `eco1` on it, then for each the whole `signoff` run with `--record`, the project's own scripts, scan shift and BIST with the layout's delays, and the views. `make -j2 signoff THREADS=7` runs the two side by side. The layout stages run at a fixed thread count (12 for the release, 8 for the ECO), since they repeat byte for byte only at the count they were recorded at; THREADS sets the rest. |
-| `make signoff-eco1` | The ECO's half of `make signoff` alone. |
+| `make signoff` | Release 2.0 from a clean checkout: its whole flow in `build/r2/` (synthesis of the patched RTL, placement with the spare cells, tree, routing and timing ECO into `build/r2/eco/`), then `signoff run signoff/bfw_r2.toml --record`, the floorplan targets with the spares, the project's own scripts, scan shift and BIST with the layout's delays, `check-density`, and the views with `check-views` (`doc/release_2.rst`). The layout stages run at 12 threads whatever THREADS says, since they repeat byte for byte only at one count; THREADS sets the rest. |
+| `make release-r2` | `signoff run signoff/bfw_r2.toml --release` on the same build, after `make signoff`. |
+| `make r2-STAGE` | One flow stage of release 2.0 (`r2-synth`, `r2-place`, `r2-grt`, ...), and `make r2-check-floorplan` the floorplan and spare targets on its placed database. |
+| `make signoff-1x` | Releases 1.0 and 1.1: the whole flow to the release's GDS and ECO `eco1` on it, then for each the whole `signoff` run with `--record`, the own scripts, scan shift and BIST with the layout's delays, and the views. `make -j2 signoff-1x THREADS=7` runs the two side by side. The layout stages run at 12 threads for the release and 8 for the ECO. |
+| `make signoff-eco1` | The ECO's half of `make signoff-1x` alone. |
 | `make bench-eco1`, `make unit-eco1` | The patched testbench and the ECO's unit tests on the patched RTL. |
 | `make check-density` | Metal density of a GDS over the block and the kit's windows (`DENSITY_GDS`, `doc/integration.rst`). |
 | `make checks` | The project's own scripts on the final layout (`doc/signoff_scripts.rst`). |
