@@ -83,7 +83,8 @@ Where they are
 Counts, area and reach
 ----------------------
 
-The figures below are those of the placed database; the run records give the final layout's.
+The figures are those of release 2.0's placed database, where the check holds them; the run
+records give the final layout's.
 
 .. list-table::
    :header-rows: 1
@@ -91,35 +92,35 @@ The figures below are those of the placed database; the run records give the fin
    * - Figure
      - Value
    * - Grid and channel clusters, dense clusters
-     - 55 and 26 (``SPARE_GRID_CLUSTERS``, ``SPARE_DENSE_CLUSTERS``)
+     - 42 and 27 (``SPARE_GRID_CLUSTERS``, ``SPARE_DENSE_CLUSTERS``)
    * - Spare cells with their ties, area
-     - 1,727 cells, 21,492 um2
+     - 1,200 cells, 16,613 um2
    * - Spare flops
-     - 107, in the eight chains
+     - 96, in the eight chains of 1,002 and 1,003 flops
    * - Reach: every register within this distance of a cluster's centre (Manhattan)
-     - 400 um (``SPARE_REACH``); 317 um measured on the placed database
+     - 500 um (``SPARE_REACH``); 494 um measured
    * - Capacity: the clusters within 200 um of a unit's centre together hold at least
-     - 49 flops, 200 gates, 6 delay cells and 4 diodes, a change of ``eco1``'s size
-       (``SPARE_UNIT_NEED``); 54, 336, 28 and 56 measured on the placed database
+     - 33 ``clk_core`` flops, 16 ``pclk`` flops, 200 gates, 6 delay cells and 4 diodes, a change
+       of ``eco1``'s size (``SPARE_UNIT_NEED``); 36, 20, 261, 29 and 58 measured in 29 clusters
 
-The count was set from the headroom under 48% that the layout without spares left, less the share
-of the post-route timing ECO; the run records give both.
+The count was set from the growth that release 2.0's first global route measured, less the share
+of the post-route timing ECO (:doc:`../runs/r2_spares`). Reach is measured between centres, not
+along a route round the macros.
 
 Using a spare in a metal-only ECO
 ---------------------------------
 
-A gate: take its inputs off the tie net and connect them to the new drivers, connect its output,
-and leave the tie cell with its remaining loads. Both the gate and the tie net are dont_touch, so
-the ECO script clears dont_touch on them first (OpenDB refuses to move a pin of a dont_touch net).
-Unused inputs of the new function stay tied.
+To use a gate, take its inputs off the tie net, connect them to the new drivers and connect its
+output. Inputs that the new function does not need stay tied. The gate and its tie net are
+dont_touch, and OpenDB refuses to move a pin of a dont_touch net, so your ECO script must clear
+dont_touch on both first.
 
-A flop: it is already clocked from a leaf of its domain, in a chain, and on ``scan_en``. Connect D
-to the new logic in place of its tie low, and RESET_B to the domain's reset in place of its tie
-high if the new register has a reset. Its clock, scan input and scan output stay as they are, so
-every chain keeps its length and order and the scan test of the base layers still holds. A flop
-needed on the other domain than the one its cluster has must take its clock from a leaf of that
-domain, which moves it off its balanced leaf: time it with the new views.
+A flop is already clocked from a leaf of its domain, in a chain and on ``scan_en``. Connect D to the
+new logic in place of its tie low, and RESET_B to the domain's reset in place of its tie high if the
+new register has a reset. Leave its clock, scan input and scan output as they are, so that every
+chain keeps its length and order and the scan test of the base layers still holds. A flop needed in
+the other clock domain than its cluster's must take its clock from a leaf of that domain, which
+moves it off its balanced leaf, so time it with the new views.
 
-A diode: connect its pin to the net whose rerouted wire breaks the antenna rule.
-
-A delay cell: put it in series with the D or SCD input that misses hold.
+Connect a diode to the net whose rerouted wire breaks the antenna rule, and put a delay cell in
+series with the D or SCD input that misses hold.

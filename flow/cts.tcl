@@ -332,6 +332,39 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $::delay_buffers delay buffers ahead of clock gates"
 
+# Release 2.0 sets CTS_GATE_LATE. The buffers put ahead of later gates load the tree nets that feed
+# earlier ones, which left one gate's registers 0.63 ns after the mean there. Take delay buffers
+# back, nearest the gate first, from each gate whose registers end later than the mean by more.
+if {[info exists ::env(CTS_GATE_LATE)] && $::env(CTS_GATE_LATE) ne ""} {
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+        set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+        set removed 0
+        while {1} {
+            set times {}
+            foreach sink $sinks {
+                lappend times [clock_arrival $sink]
+            }
+            set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+            set input [$gate findITerm CLK]
+            set buffer [[[$input getNet] getFirstOutput] getInst]
+            if {$late <= $::env(CTS_GATE_LATE) || ![string match clkdly_* [$buffer getName]]} break
+            set net [$input getNet]
+            set upper [[$buffer findITerm A] getNet]
+            $input disconnect
+            $input connect $upper
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr ::delay_buffers -1
+            incr removed
+        }
+        if {$removed > 0} {
+            puts "cts: [$gate getName] registers [format %.3f $late] ns late after $removed delay buffers taken back"
+        }
+    }
+    puts "cts: $::delay_buffers delay buffers ahead of clock gates after the take-back"
+}
+
 # Remove the gates' tree buffers that are left without a load
 set removed 1
 set count 0

@@ -12,7 +12,10 @@ R2_SIGNOFF_OUT := $(BUILD)/signoff/bfw_r2
 # Setup repair at global route may buffer: the paths that sizing left short there are a gate
 # driving a long wire into the macro pin channels and a register's fanout tree (runs/r2_closure_2)
 R2_GRT_MOVES := sizeup,swap,split,buffer,clone
-R2_VARS := RUN_DIR=$(R2_DIR) DESIGN_JSON=$(ECO1_DESIGN) SPARES=1 GRT_SETUP_MOVES=$(R2_GRT_MOVES) \
+# Clock gates whose registers the tree stage left later than the mean by more than this (ns) give
+# delay buffers back (runs/r2_signoff_1)
+R2_GATE_LATE := 0.20
+R2_VARS := RUN_DIR=$(R2_DIR) DESIGN_JSON=$(ECO1_DESIGN) SPARES=1 GRT_SETUP_MOVES=$(R2_GRT_MOVES) CTS_GATE_LATE=$(R2_GATE_LATE) \
 	FLOW_THREADS=$(R2_THREADS) SIGNOFF_CONFIG=signoff/bfw_r2.toml ROUTE_SIGNOFF=$(R2_DIR)/signoff/route
 R2_MAKE = $(MAKE) --no-print-directory $(R2_VARS)
 
