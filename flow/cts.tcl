@@ -332,39 +332,6 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $::delay_buffers delay buffers ahead of clock gates"
 
-# Release 2.0 sets CTS_GATE_LATE. The buffers put ahead of later gates load the tree nets that feed
-# earlier ones, which left one gate's registers 0.63 ns after the mean there. Take delay buffers
-# back, nearest the gate first, from each gate whose registers end later than the mean by more.
-if {[info exists ::env(CTS_GATE_LATE)] && $::env(CTS_GATE_LATE) ne ""} {
-    foreach gate [$block getInsts] {
-        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
-        set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
-        set removed 0
-        while {1} {
-            set times {}
-            foreach sink $sinks {
-                lappend times [clock_arrival $sink]
-            }
-            set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-            set input [$gate findITerm CLK]
-            set buffer [[[$input getNet] getFirstOutput] getInst]
-            if {$late <= $::env(CTS_GATE_LATE) || ![string match clkdly_* [$buffer getName]]} break
-            set net [$input getNet]
-            set upper [[$buffer findITerm A] getNet]
-            $input disconnect
-            $input connect $upper
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            incr ::delay_buffers -1
-            incr removed
-        }
-        if {$removed > 0} {
-            puts "cts: [$gate getName] registers [format %.3f $late] ns late after $removed delay buffers taken back"
-        }
-    }
-    puts "cts: $::delay_buffers delay buffers ahead of clock gates after the take-back"
-}
-
 # Remove the gates' tree buffers that are left without a load
 set removed 1
 set count 0
@@ -385,6 +352,43 @@ while {$removed} {
 puts "cts: $count clock buffers left without a load removed"
 detailed_placement
 estimate_parasitics -placement
+
+# Release 2.0 sets CTS_GATE_LATE. The gate delays above were judged before the new buffers had
+# wires, and once placed and estimated they left one gate's registers 0.63 ns after the mean there.
+# Take delay buffers back, nearest the gate first, from each gate whose registers are later than
+# the mean by more, estimating the wires again after each.
+if {[info exists ::env(CTS_GATE_LATE)] && $::env(CTS_GATE_LATE) ne ""} {
+    set taken 0
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+        set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+        set removed 0
+        while {1} {
+            set times {}
+            foreach sink $sinks {
+                lappend times [clock_arrival $sink]
+            }
+            set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+            set input [$gate findITerm CLK]
+            set buffer [[[$input getNet] getFirstOutput] getInst]
+            if {$late <= $::env(CTS_GATE_LATE) || ![string match clkdly_* [$buffer getName]]} break
+            set net [$input getNet]
+            set upper [[$buffer findITerm A] getNet]
+            $input disconnect
+            $input connect $upper
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            incr removed
+        }
+        if {$removed > 0} {
+            puts "cts: [$gate getName] registers [format %.3f $late] ns late after $removed delay buffers taken back"
+            incr taken $removed
+        }
+    }
+    incr ::delay_buffers -$taken
+    puts "cts: $taken delay buffers taken back from late clock gates"
+}
 
 # Split every clock net over the fanout limit into groups of nearby loads, each behind a buffer of
 # its own. The tree builder gave the small pclk tree a single level of 32 leaves.
