@@ -305,14 +305,14 @@ covers it.
      - The spare flops are clocked from leaves of their own domain, with D and reset tied, and the
        stitcher takes them into the eight chains by place, within one flop of each other.
      - Chain and floorplan checks, scan shift with SDF at both corners
-     - Open: R2SCAN
+     - Open: the placed database's 8 chains of 1,002 and 1,003 flops hold all 96 spare flops (``r2-check-floorplan``); scan shift with SDF not yet run on a 2.0 layout
    * - L2
      - The spares' area budget was not shown; Booth's saving was a pre-freeze cell count.
      - Serious
      - The Booth netlist was placed and measured first, and the spare count was set from the
        measured growth to the final layout, less the post-route ECO's share.
      - :doc:`../runs/r2_booth`, :doc:`../runs/r2_spares`; floorplan check of the spare count
-     - Open: R2AREA
+     - Open: the count was set from the measured growth (16,613 um2) and global route read 47.83% (:doc:`../runs/r2_tree`); the final layout's utilization is not yet measured
    * - L3
      - No spare antenna diodes, which ``eco1`` needed.
      - Serious
@@ -333,13 +333,13 @@ covers it.
      - The worst global-route paths were read and fixed where they lie, and the post-route ECO
        stays in the flow with its area in the budget.
      - :doc:`../runs/r2_closure`; global-route and ECO figures of the release 2.0 records
-     - Open: R2CLOSE
+     - Open: setup -0.020 ns at global route in the development build (:doc:`../runs/r2_tree`); the post-route ECO's size is not yet measured
    * - L6
      - CI would pass 20 minutes.
      - Minor
      - CI places release 2.0 in place of release 1.0 and shares ``bfw_eco1``'s function checks.
      - CI time
-     - Open: R2CI
+     - Open until CI has run on the commit that lands
    * - L7
      - The clock arrival moves with a new tree, so release 2.0 is a drop-in for the floorplan but
        not for timing.
@@ -347,14 +347,14 @@ covers it.
      - The integration notes give release 2.0's clock arrival and port timing beside release
        1.x's, and tell the chip to re-time with the 2.0 views.
      - ``check-views`` on the 2.0 layout; :doc:`integration`
-     - Open: R2VIEWS
+     - Open: the 2.0 views are not yet written
    * - S1
      - The spare gates, diodes and ties were made dont_touch before ``global_connect``, which skips
        dont_touch cells, so 1,620 of them had no supply.
      - Serious
      - The spare step connects supplies first, counts unpowered pins and fails on any.
      - Placement log; ``grid`` on the 2.0 layout
-     - Open: R2GRID
+     - Open: no spare pin was left unpowered in the placement stage's own count; ``grid`` not yet run on a 2.0 layout
    * - S2
      - ``eco1`` added 33 registers on ``clk_core`` and 16 on ``pclk``, but the status transfer's
        dense clusters had ``pclk`` flops although its registers are mostly on ``clk_core``, and
@@ -363,14 +363,14 @@ covers it.
      - The APB register file's dense points are on ``pclk`` and the others take the clock of most
        registers within a pitch. The check counts each clock against its own need (33 and 16).
      - ``r2-check-floorplan``, item ``spare units``
-     - Open: R2UNITS
+     - Closed: 36 ``clk_core`` and 20 ``pclk`` flops, 261 gates, 29 delay cells and 58 diodes within 200 um
    * - S3
      - The placed layout with spares, grown as release 1.0 grew, would end over 48%.
      - Serious
      - The spare count was cut to fit the growth measured on release 2.0's own global route, less
        the post-route ECO's share.
      - :doc:`../runs/r2_spares`; floorplan step of the sign-off on the final layout
-     - Open: R2AREA
+     - Open: the count was set from the measured growth (16,613 um2) and global route read 47.83% (:doc:`../runs/r2_tree`); the final layout's utilization is not yet measured
    * - S4
      - The leaf-balance change was not in the flow, and the closure targets were checked nowhere.
      - Serious
@@ -378,7 +378,7 @@ covers it.
        minutes). Setup repair at global route may buffer in release 2.0, and the run records
        give both targets against their figures.
      - :doc:`../runs/r2_closure`
-     - Open: R2CLOSE
+     - Open: setup -0.020 ns at global route in the development build (:doc:`../runs/r2_tree`); the post-route ECO's size is not yet measured
    * - S5
      - The ``[frozen]`` start is rebuilt by the same scripts as release 2.0 and compared only
        ports, pins, pin order and outline, not macro places or the grid.
@@ -386,21 +386,21 @@ covers it.
      - The start is release 1.0's power-grid stage with the top-metal layers held. The floorplan
        check compares every macro's place and orientation with it, and the 1.x layouts are
        rebuilt from a clean checkout and compared byte for byte with the recorded ones.
-     - ``frozen``; floorplan check ``reference``; :doc:`../runs/r2_signoff_1`
-     - Open: R2FROZEN
+     - ``frozen``; floorplan check ``reference``; the clean-checkout rebuild of releases 1.0 and 1.1 (README)
+     - Open: ``frozen`` passed on an early global-routed 2.0 netlist, the floorplan check's ``reference`` passes on the placed database, and releases 1.0 and 1.1 were rebuilt byte for byte from a clean checkout; the sign-off run must repeat ``frozen``
    * - S6
      - Dense spare flops could be stitched into chains far from their clusters.
      - Minor
      - The spares are put down before the stitcher, which takes them into the chains by place.
      - Chain lengths in the placement log; shift hold cells
-     - Open: R2STITCH
+     - Closed for placement: the stitcher took the spares in by place; the shift stage added 106 hold cells against release 1.0's 82
    * - S7
      - A channel spare flop on a port-register leaf would stop the tree stage from delaying that
        leaf towards its macro.
      - Minor
      - The tree stage leaves spare flops out of the test for a leaf that feeds macros only.
      - Tree-stage log: registers that drive macro inputs and their delay buffers
-     - Open: R2LEAF
+     - Closed: 954 registers drive macro inputs, and 239 of their leaves were found against release 1.0's 237
    * - S8
      - Reach is measured straight through the macros.
      - Minor
@@ -414,7 +414,7 @@ covers it.
      - ``structure``, ``frozen``, ``equiv``, ``crossings`` and ``rtl`` were run on the first
        global-routed 2.0 netlist with its spares, and passed.
      - ``signoff run --only`` on the global-routed netlist; the whole sign-off run
-     - Open: R2LOGIC
+     - Closed for the development netlist: all five passed with 8 of 31,020 ``rtl`` points on random cycles; the sign-off run repeats them
    * - S10
      - The Booth decision was contradicted in the flow's comments and had no run record.
      - Minor

@@ -61,6 +61,40 @@ corner, hold slack 0.040 ns (``shift`` at the fast corner), 103.1 mW on the work
 0.477% and utilization 47.98%. Where a figure on this page names only the delivered layout of release
 1.0, it was not measured again on the ECO layout unless :doc:`../runs/eco1_2` gives it.
 
+Release 2.0
+-----------
+
+Release 2.0 (:doc:`release_2`) is a new base of the block with release 1.1's function, rebuilt from
+synthesis with spare cells for metal-only ECOs (:doc:`spares`). It is in development and not yet
+signed off, so take release 1.1's views for now. For the chip it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.x
+     - Release 2.0
+   * - Ports, pins, pin order, outline, macro places, power grid, supply taps, LEF abstract
+     - As below
+     - Unchanged: held against release 1.0 by the sign-off's ``[frozen]`` check (ports, pins, pin
+       order, outline and the top-metal grid) and by the floorplan check (macro places and
+       orientations)
+   * - Function, registers, ``ID``
+     - Release 1.1's
+     - Release 1.1's (0x42465702)
+   * - GDS, netlist, parasitics, timing views
+     - ``build/views-eco1/``
+     - New, from ``build/r2/eco``, written by the same ``make views`` rules into
+       ``build/views-r2/``
+   * - Register clock arrival, port timing
+     - 2.585 ns mean register arrival after the ``clk_core`` pin at the slow corner
+     - Moves with the new tree, so you must time the chip again with the 2.0 views. The figure
+       will be given from the sign-off run.
+   * - Spare cells
+     - none
+     - 69 clusters over the core, in the macro pin channels and round the APB register file,
+       status transfer and sequencer (:doc:`spares`)
+
 Outline
 -------
 

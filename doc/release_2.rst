@@ -53,12 +53,13 @@ What changes
        builder clocks them from leaves of their own domain.
    * - Pre-route closure
      - Release 1.0 read setup -0.185 ns at global route and closed through a post-route timing ECO
-       of 503 cell changes. Its worst global-route path, in the multiply stage of the array, lost
-       0.44 ns to clock skew: its capturing register's leaf arrived that much before the launching
-       one. Release 2.0 tightens the tree's leaf balance (``CTS_SKEW_TARGET``) so that such paths
-       keep that time. Targets: setup -0.10 ns or better at global route on the calibrated
-       estimate, and a post-route timing ECO of at most 250 cell changes. The ECO stage stays,
-       and its area is in the spare budget.
+       of 503 cell changes. Targets: setup -0.10 ns or better at global route on the calibrated
+       estimate, and a post-route timing ECO of at most 250 cell changes. The worst global-route
+       paths of release 2.0 were a small gate driving a long wire into a macro pin channel and a
+       register's fanout tree, which sizing cannot mend, so its setup repair at global route may
+       also buffer (:doc:`../runs/r2_closure`). The tree stage gives back the delay buffers of a
+       clock gate that it left late (:doc:`../runs/r2_tree`). The ECO stage stays, and its area
+       is in the spare budget.
    * - Area
      - Utilization of the final layout, spares counted, at 48% or less, on release 1.0's die. The
        spare count is set from the headroom measured on the layout without spares, less the

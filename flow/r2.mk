@@ -13,7 +13,7 @@ R2_SIGNOFF_OUT := $(BUILD)/signoff/bfw_r2
 # driving a long wire into the macro pin channels and a register's fanout tree (runs/r2_closure_2)
 R2_GRT_MOVES := sizeup,swap,split,buffer,clone
 # Clock gates whose registers the tree stage left later than the mean by more than this (ns) give
-# delay buffers back (runs/r2_signoff_1)
+# delay buffers back (runs/r2_tree)
 R2_GATE_LATE := 0.20
 R2_VARS := RUN_DIR=$(R2_DIR) DESIGN_JSON=$(ECO1_DESIGN) SPARES=1 GRT_SETUP_MOVES=$(R2_GRT_MOVES) CTS_GATE_LATE=$(R2_GATE_LATE) \
 	FLOW_THREADS=$(R2_THREADS) SIGNOFF_CONFIG=signoff/bfw_r2.toml ROUTE_SIGNOFF=$(R2_DIR)/signoff/route

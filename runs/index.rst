@@ -271,3 +271,43 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,179,460
      - 47.98%
+   * - :doc:`r2_booth`
+     - ``c1b669a`` with the release 2.0 flow uncommitted
+     - Placement of the patched RTL with and without Booth-encoded multipliers
+     - -0.142 (array), -1.097 (Booth)
+     - -0.14, -62.9
+     - not timed (ideal clocks)
+     - n/a
+     - n/a
+     - 1,041,567 (array), 1,060,075 (Booth)
+     - 45.36%, 45.71%
+   * - :doc:`r2_spares`
+     - ``c1b669a`` with the release 2.0 flow uncommitted
+     - Global route of release 2.0 with the first spare set (21,492 um2)
+     - -0.138
+     - -0.52
+     - +0.070
+     - 0
+     - n/a
+     - 1,177,308
+     - 47.94%
+   * - :doc:`r2_closure`
+     - ``c1b669a`` with the release 2.0 flow uncommitted
+     - Global route of the first spare set with buffering in the setup repair
+     - -0.009
+     - -0.02
+     - +0.076
+     - 0
+     - n/a
+     - 1,177,638
+     - 47.95%
+   * - :doc:`r2_tree`
+     - ``d5de96b``
+     - Global route of release 2.0 with the final spare set (16,613 um2) and the gate take-back
+     - -0.020
+     - -0.04
+     - +0.070
+     - 0
+     - n/a
+     - 1,171,365
+     - 47.83%

@@ -66,5 +66,5 @@ with 0.10 ns of setup margin (``PLACE_RECOVER``) sized 1,712 cells down and save
 placement, but took the total negative slack there from -0.142 to -5.985 ns. It was stopped with
 attempt 2 and is not used; the switch stays in ``flow/place.tcl`` with no release setting it.
 
-The adopted flow's figures, from its own global route with the final spare set, are in
-:doc:`r2_spares`, and the post-route ECO's in :doc:`r2_signoff_1`.
+With the final spare set and the tree stage's fix (:doc:`r2_tree`), global route read setup
+-0.020 ns, total -0.035 ns. The post-route ECO's size is measured once the 2.0 layout is routed.

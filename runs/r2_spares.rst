@@ -53,4 +53,6 @@ describes, because the capacity near the units must hold 33 ``clk_core`` and 16 
 The set is 69 clusters, 1,200 cells and 16,613 um2, and the reach of the grid grew from 317 to
 494 um.
 
-The final layout's utilization is in :doc:`r2_signoff_1`.
+With this set, global route read 2,512,926 um2 (47.83%) (:doc:`r2_tree`), 8,953 um2 under the
+limit for detailed routing and the timing ECO. The final layout's utilization is not yet
+measured.

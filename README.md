@@ -25,8 +25,25 @@ layout is byte for byte the one of `runs/eco1_2.rst`. Commits after `c318048` ch
 and documents.
 
 Release 2.0, a new base with spare cells for metal-only ECOs (`doc/release_2.rst`,
-`doc/spares.rst`), is being built: `make signoff` now builds and signs off release 2.0, and
-`make signoff-1x` releases 1.0 and 1.1. Its figures are not in yet.
+`doc/spares.rst`), is in development and not signed off. `make signoff` now builds and signs off
+release 2.0, and `make signoff-1x` releases 1.0 and 1.1. What its development build has shown, at
+12 threads:
+
+| Item | Target | Release 2.0 development build | Run | State |
+|---|---|---|---|---|
+| Area recovery by Booth-encoded multipliers | measured before adoption | 11,372 um2 more at synthesis, setup -1.097 ns at placement | `runs/r2_booth.rst` | not adopted |
+| Spare cells | a change of eco1's size near the units, every register near a cluster | 69 clusters, 1,200 cells, 96 flops, 16,613 um2; 36 `clk_core` and 20 `pclk` flops, 261 gates within 200 um of the units; every register within 494 um | `runs/r2_spares.rst` | placed and checked |
+| Setup at global route | -0.10 ns or better | -0.020 ns | `runs/r2_closure.rst`, `runs/r2_tree.rst` | met in development |
+| Utilization at global route | room for routing and the ECO under 48% | 47.83% | `runs/r2_tree.rst` | to be measured on the final layout |
+| Tree skew | 0.6 ns or less at sign-off | 0.625 ns on the global-route estimate (release 1.0: 0.511 there, 0.483 at sign-off) | `runs/r2_tree.rst` | open, at the limit |
+| Post-route ECO | 250 cell changes or fewer | not run yet | | open |
+| Sign-off of release 2.0 | `SIGNOFF PASS bfw_r2` from a clean checkout | not run | | open |
+
+Releases 1.0 and 1.1 were rebuilt from a clean checkout of `84af7c2` with `make eco eco1`
+(7,527 s): every stage database, DEF and netlist of both layouts equals the recorded one of
+`runs/signoff_8.rst` byte for byte, the GDS files apart from their header dates, and the
+extraction that the timing ECO reads apart from its `*DATE` line. The later commits change the
+shared flow scripts only behind settings that release 1.x leaves unset.
 
 Release 1.0 (commit `a51b2a0`, `runs/release_1.rst`) stays buildable: its RTL, testbench and
 constraints are locked and unchanged, and the same `make signoff` (now `make signoff-1x`) rebuilt its layout byte for byte
