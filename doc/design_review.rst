@@ -339,7 +339,7 @@ covers it.
      - Minor
      - CI places release 2.0 in place of release 1.0 and shares ``bfw_eco1``'s function checks.
      - CI time
-     - Open until CI has run on the commit that lands
+     - Closed: ``.ci/run`` passed in 932 s on a fresh clone of ``82cf24d`` with an empty home folder
    * - L7
      - The clock arrival moves with a new tree, so release 2.0 is a drop-in for the floorplan but
        not for timing.

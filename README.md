@@ -42,8 +42,10 @@ release 2.0, and `make signoff-1x` releases 1.0 and 1.1. What its development bu
 Releases 1.0 and 1.1 were rebuilt from a clean checkout of `84af7c2` with `make eco eco1`
 (7,527 s): every stage database, DEF and netlist of both layouts equals the recorded one of
 `runs/signoff_8.rst` byte for byte, the GDS files apart from their header dates, and the
-extraction that the timing ECO reads apart from its `*DATE` line. The later commits change the
-shared flow scripts only behind settings that release 1.x leaves unset.
+extraction that the timing ECO reads apart from its `*DATE` line. Brought to `d5de96b`, whose
+tree-stage script gained a step that only release 2.0 turns on, the same checkout ran release
+1.0's tree stage again and got the same database byte for byte, so `make eco eco1` ran nothing
+after it. The commits after `d5de96b` change only records and documents.
 
 Release 1.0 (commit `a51b2a0`, `runs/release_1.rst`) stays buildable: its RTL, testbench and
 constraints are locked and unchanged, and the same `make signoff` (now `make signoff-1x`) rebuilt its layout byte for byte
