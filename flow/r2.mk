@@ -15,8 +15,12 @@ R2_GRT_MOVES := sizeup,swap,split,buffer,clone
 # Clock gates whose registers the tree stage left later than the mean by more than this (ns) give
 # delay buffers back (runs/r2_tree)
 R2_GATE_LATE := 0.20
+# The extraction that the timing ECO reads is named in full, because the release's value reaches
+# the make of release 2.0 through the environment and would win over its default
 R2_VARS := RUN_DIR=$(R2_DIR) DESIGN_JSON=$(ECO1_DESIGN) SPARES=1 GRT_SETUP_MOVES=$(R2_GRT_MOVES) CTS_GATE_LATE=$(R2_GATE_LATE) \
-	FLOW_THREADS=$(R2_THREADS) SIGNOFF_CONFIG=signoff/bfw_r2.toml ROUTE_SIGNOFF=$(R2_DIR)/signoff/route
+	FLOW_THREADS=$(R2_THREADS) SIGNOFF_CONFIG=signoff/bfw_r2.toml ROUTE_SIGNOFF=$(R2_DIR)/signoff/route \
+	ECO_SPEF_SLOW=$(R2_DIR)/signoff/route/parasitics/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(R2_DIR)/signoff/route/parasitics/fast_1p32V_m40C.spef
 R2_MAKE = $(MAKE) --no-print-directory $(R2_VARS)
 
 
