@@ -312,7 +312,7 @@ covers it.
      - The Booth netlist was placed and measured first, and the spare count was set from the
        measured growth to the final layout, less the post-route ECO's share.
      - :doc:`../runs/r2_booth`, :doc:`../runs/r2_spares`; floorplan check of the spare count
-     - Open: the count was set from the measured growth (16,613 um2) and global route read 47.83% (:doc:`../runs/r2_tree`); the final layout's utilization is not yet measured
+     - Met on the development layout: 47.95% with the spares (:doc:`../runs/r2_route`); the clean-checkout sign-off must repeat it
    * - L3
      - No spare antenna diodes, which ``eco1`` needed.
      - Serious
@@ -333,7 +333,7 @@ covers it.
      - The worst global-route paths were read and fixed where they lie, and the post-route ECO
        stays in the flow with its area in the budget.
      - :doc:`../runs/r2_closure`; global-route and ECO figures of the release 2.0 records
-     - Open: setup -0.020 ns at global route in the development build (:doc:`../runs/r2_tree`); the post-route ECO's size is not yet measured
+     - Open: setup -0.020 ns at global route (met), but the post-route ECO made 351 cell changes against 250, most of them slew repairs at the macro inputs' hold cells (:doc:`../runs/r2_route`)
    * - L6
      - CI would pass 20 minutes.
      - Minor
@@ -354,7 +354,7 @@ covers it.
      - Serious
      - The spare step connects supplies first, counts unpowered pins and fails on any.
      - Placement log; ``grid`` on the 2.0 layout
-     - Open: no spare pin was left unpowered in the placement stage's own count; ``grid`` not yet run on a 2.0 layout
+     - Closed for the development layout: ``grid`` passed (:doc:`../runs/r2_route`); the clean-checkout sign-off repeats it
    * - S2
      - ``eco1`` added 33 registers on ``clk_core`` and 16 on ``pclk``, but the status transfer's
        dense clusters had ``pclk`` flops although its registers are mostly on ``clk_core``, and
@@ -370,7 +370,7 @@ covers it.
      - The spare count was cut to fit the growth measured on release 2.0's own global route, less
        the post-route ECO's share.
      - :doc:`../runs/r2_spares`; floorplan step of the sign-off on the final layout
-     - Open: the count was set from the measured growth (16,613 um2) and global route read 47.83% (:doc:`../runs/r2_tree`); the final layout's utilization is not yet measured
+     - Met on the development layout: 47.95% with the spares (:doc:`../runs/r2_route`); the clean-checkout sign-off must repeat it
    * - S4
      - The leaf-balance change was not in the flow, and the closure targets were checked nowhere.
      - Serious
@@ -378,7 +378,7 @@ covers it.
        minutes). Setup repair at global route may buffer in release 2.0, and the run records
        give both targets against their figures.
      - :doc:`../runs/r2_closure`
-     - Open: setup -0.020 ns at global route in the development build (:doc:`../runs/r2_tree`); the post-route ECO's size is not yet measured
+     - Open: setup -0.020 ns at global route (met), but the post-route ECO made 351 cell changes against 250, most of them slew repairs at the macro inputs' hold cells (:doc:`../runs/r2_route`)
    * - S5
      - The ``[frozen]`` start is rebuilt by the same scripts as release 2.0 and compared only
        ports, pins, pin order and outline, not macro places or the grid.
@@ -387,7 +387,7 @@ covers it.
        check compares every macro's place and orientation with it, and the 1.x layouts are
        rebuilt from a clean checkout and compared byte for byte with the recorded ones.
      - ``frozen``; floorplan check ``reference``; the clean-checkout rebuild of releases 1.0 and 1.1 (README)
-     - Open: ``frozen`` passed on an early global-routed 2.0 netlist, the floorplan check's ``reference`` passes on the placed database, and releases 1.0 and 1.1 were rebuilt byte for byte from a clean checkout; the sign-off run must repeat ``frozen``
+     - Closed for the development layout: ``frozen`` passed on the routed ECO layout, the floorplan check's ``reference`` passes there, and releases 1.0 and 1.1 were rebuilt byte for byte from a clean checkout; the clean-checkout sign-off repeats ``frozen``
    * - S6
      - Dense spare flops could be stitched into chains far from their clusters.
      - Minor

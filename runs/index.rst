@@ -311,3 +311,13 @@ the standard-cell area without fill. The record of each run is linked from its n
      - n/a
      - 1,171,365
      - 47.83%
+   * - :doc:`r2_route`
+     - ``3fd4f6b``
+     - Detailed route, timing ECO (351 cell changes) and sign-off without DRC and LVS of release 2.0
+     - -0.008
+     - -0.01
+     - +0.042
+     - 0
+     - not run
+     - 1,177,885
+     - 47.95%

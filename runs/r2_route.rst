@@ -37,9 +37,69 @@ delay cells buffered, nearly all of them hold delay cells that drive macro data 
 channels, and 20 macro outputs buffered. The hold repair of the tree stage puts those delay cells
 in, and their slew at the macro pins is seen only on the routed wires.
 
+Sign-off on the ECO layout
+--------------------------
+
+``signoff run signoff/bfw_r2.toml --only`` with every check but the function group, ``gatesim``,
+``drc`` and ``lvs`` ran on the ECO layout in 613 s at 12 jobs and ended ``SIGNOFF FAIL bfw_r2: 20
+passed; failed: slack, electrical``:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.007905 ns (at least 0), u_cov_store.g_bank[5].u_ram.u_macro/A_DOUT[8] to cov_rd_data[168]$_DFF_P_/D; 1 of 17964 endpoints miss
+   fail setup/bist/slow_1p08V_125C: the same endpoint
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cov_store.g_bank[5].u_ram.u_macro/B_DOUT[31] 64.34 fF (at most 64)
+   fail capacitance/shift and bist: the same pin
+
+``frozen``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``grid``, ``macros``, ``placement``,
+``routing``, ``antenna``, ``power``, ``ir``, ``corners``, ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` passed. ``make r2-check-clock-tree`` on the tool's extraction passed at all three
+corners, and the floorplan check with the spares passed on the ECO layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``runs/signoff_8``)
+     - Release 2.0, this layout
+   * - Synthesized cells
+     - 56,434
+     - 56,434
+   * - Cell area, spare cells
+     - 1,179,460 um2, none
+     - 1,177,885 um2, with 1,200 spare cells of 16,613 um2
+   * - Utilization after placement, global route, final
+     - 45.45%, 47.72%, 47.98% (release 1.0 and its ECO)
+     - 45.68%, 47.83%, 47.95%
+   * - Setup at global route (calibrated estimate)
+     - -0.185 ns (release 1.0)
+     - -0.020 ns
+   * - Post-route timing ECO
+     - 503 cell changes, 999 nets (release 1.0)
+     - 351 cell changes, 697 nets
+   * - Setup, hold at sign-off
+     - +0.036 ns, +0.040 ns
+     - -0.008 ns (one endpoint), +0.042 ns
+   * - ``clk_core`` skew, slow, typical, fast
+     - 0.483, 0.352, 0.293 ns
+     - 0.595, 0.359, 0.227 ns
+   * - Insertion, macro lead, register mean arrival (slow)
+     - 2.909 ns, 0.140 ns, 2.586 ns
+     - 2.777 ns, 0.174 ns, 2.474 ns
+   * - Power on the workload, static drop
+     - 103.1 mW, 0.477%
+     - 100.4 mW, 0.462%
+   * - Scan chains
+     - 8 of 990 to 991 flops
+     - 8 of 1,002 to 1,003 flops, 96 of them spares
+
 State
 -----
 
 The post-route ECO target of 250 cell changes is missed (351). The cause is the slew of the macro
 inputs' hold delay cells after routing, which none of the three closure attempts of
-:doc:`r2_closure` addressed, since they were aimed at setup.
+:doc:`r2_closure` addressed, since they were aimed at setup. One setup endpoint (-0.008 ns) and one
+macro output (0.34 fF over) remain for a second, scripted ECO round on this routed database. The
+skew, 0.595 ns at the slow corner, is 5 ps under its limit. Not run on this layout: ``drc``,
+``lvs``, ``gatesim``, the function checks (``bfw_eco1`` covers the same RTL and testbench), the
+project's other own scripts, the SDF runs, ``check-density`` and the views.

@@ -32,12 +32,17 @@ release 2.0, and `make signoff-1x` releases 1.0 and 1.1. What its development bu
 | Item | Target | Release 2.0 development build | Run | State |
 |---|---|---|---|---|
 | Area recovery by Booth-encoded multipliers | measured before adoption | 11,372 um2 more at synthesis, setup -1.097 ns at placement | `runs/r2_booth.rst` | not adopted |
-| Spare cells | a change of eco1's size near the units, every register near a cluster | 69 clusters, 1,200 cells, 96 flops, 16,613 um2; 36 `clk_core` and 20 `pclk` flops, 261 gates within 200 um of the units; every register within 494 um | `runs/r2_spares.rst` | placed and checked |
-| Setup at global route | -0.10 ns or better | -0.020 ns | `runs/r2_closure.rst`, `runs/r2_tree.rst` | met in development |
-| Utilization at global route | room for routing and the ECO under 48% | 47.83% | `runs/r2_tree.rst` | to be measured on the final layout |
-| Tree skew | 0.6 ns or less at sign-off | 0.625 ns on the global-route estimate (release 1.0: 0.511 there, 0.483 at sign-off) | `runs/r2_tree.rst` | open, at the limit |
-| Post-route ECO | 250 cell changes or fewer | not run yet | | open |
-| Sign-off of release 2.0 | `SIGNOFF PASS bfw_r2` from a clean checkout | not run | | open |
+| Spare cells | a change of eco1's size near the units, every register near a cluster | 69 clusters, 1,200 cells, 96 flops in the chains, 16,613 um2; 36 `clk_core` and 20 `pclk` flops and 261 gates within 200 um of the units; every register within 494 um | `runs/r2_spares.rst` | placed and checked |
+| Setup at global route | -0.10 ns or better | -0.020 ns | `runs/r2_closure.rst`, `runs/r2_tree.rst` | met |
+| Post-route timing ECO | 250 cell changes or fewer | 351 cell changes, 697 nets (release 1.0: 503, 999), most of them slew repairs at the macro inputs' hold cells | `runs/r2_route.rst` | missed after three attempts at setup |
+| Utilization of the final layout | 48% or less | 47.95% with the spares | `runs/r2_route.rst` | met |
+| Setup, hold | 0 ns or more | -0.008 ns (one endpoint, macro read into `cov_rd_data[168]`), +0.042 ns | `runs/r2_route.rst` | open: needs a second ECO round |
+| Capacitance | Liberty's | one macro output 0.34 fF over (64.34 of 64 fF) | `runs/r2_route.rst` | open: needs a second ECO round |
+| clk_core skew, insertion, macro lead | 0.6 ns, 3.0 ns, 0.2 ns | 0.595 / 0.359 / 0.227 ns skew, 2.777 ns, 0.174 ns | `runs/r2_route.rst` | met, skew 5 ps under its limit |
+| Power, static drop | 1.6% at the workload's power | 100.4 mW, 0.462% | `runs/r2_route.rst` | met |
+| `frozen`, `equiv`, `rtl`, `grid`, `routing`, `antenna` and 11 more checks | pass | pass on the development layout | `runs/r2_route.rst` | met in development |
+| DRC, LVS, gatesim, own scripts, SDF runs, density, views | pass | not run on a 2.0 layout | | open |
+| Sign-off of release 2.0 | `SIGNOFF PASS bfw_r2` from a clean checkout, with `lock` and `frozen` | not run: the first clean-checkout run was stopped at its tree stage, which this session then fixed (`runs/r2_tree.rst`) | | open |
 
 Releases 1.0 and 1.1 were rebuilt from a clean checkout of `84af7c2` with `make eco eco1`
 (7,527 s): every stage database, DEF and netlist of both layouts equals the recorded one of
