@@ -88,8 +88,9 @@ signed off, so take release 1.1's views for now. For the chip it changes the fol
        ``build/views-r2/``
    * - Register clock arrival, port timing
      - 2.585 ns mean register arrival after the ``clk_core`` pin at the slow corner
-     - Moves with the new tree, so you must time the chip again with the 2.0 views. The figure
-       will be given from the sign-off run.
+     - Moves with the new tree, so you must time the chip again with the 2.0 views. On the
+       development layout, not yet signed off, the mean register arrival is 2.474 ns and the macro
+       clock pins lead it by 0.174 ns (:doc:`../runs/r2_route`)
    * - Spare cells
      - none
      - 69 clusters over the core, in the macro pin channels and round the APB register file,

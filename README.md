@@ -26,8 +26,8 @@ and documents.
 
 Release 2.0, a new base with spare cells for metal-only ECOs (`doc/release_2.rst`,
 `doc/spares.rst`), is in development and not signed off. `make signoff` now builds and signs off
-release 2.0, and `make signoff-1x` releases 1.0 and 1.1. What its development build has shown, at
-12 threads:
+release 2.0, and `make signoff-1x` releases 1.0 and 1.1. What its development build has shown,
+at 12 threads, from the flow of `d5de96b` with the ECO's extraction named by `26f0d88`:
 
 | Item | Target | Release 2.0 development build | Run | State |
 |---|---|---|---|---|
@@ -57,6 +57,16 @@ constraints are locked and unchanged, and the same `make signoff` (now `make sig
 (the GDS apart from its header dates) and signed it off again.
 
 Open items:
+
+- Release 2.0 is not signed off: its development layout misses setup at one endpoint (-0.008 ns)
+  and capacitance at one macro output (0.34 fF), which need a second, scripted ECO round on the
+  routed database; DRC, LVS, gatesim, the own scripts, the SDF runs, density and the views have not
+  run on it; and the clean-checkout `make signoff` has not run to the end.
+- Release 2.0's post-route timing ECO makes 351 cell changes against the target of 250, because
+  the macro inputs' hold delay cells exceed the slew target once routed. Setup at global route
+  (-0.020 ns) met its target.
+- The tree stage of release 2.0 takes 14 minutes, against 9 for release 1.0, and its skew is
+  0.595 ns at the slow corner against the 0.6 ns limit.
 
 - The flow's known weakness: global route read setup -0.185 ns on the calibrated estimate and the
   sign-off extraction -0.277 ns before the timing ECO, so release 1.0's layout closed only through an
@@ -136,7 +146,7 @@ SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform fr
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, floorplan, clock tree, flow, integration notes, own scripts, design review |
+| `doc/` | Specification, interface, floorplan, clock tree, flow, integration notes, own scripts, design review, ECO eco1, release 2.0 and its spare cells |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/` | Self-checking top-level testbench |
