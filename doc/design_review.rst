@@ -284,9 +284,9 @@ specification or the script, and the test or run that covers it.
 Review of release 2.0
 ---------------------
 
-The plan of :doc:`release_2` and :doc:`spares` was reviewed twice before the flow ran. The first
-review gave rows L1 to L7, and the second, given the requirements, the specification and the plan,
-gave rows S1 to S10. Each row gives the failing case, the change made, and the test or run that
+The plan of :doc:`release_2` and :doc:`spares` was reviewed twice. The first review, before any
+run, gave rows L1 to L7. The second, given the requirements, the specification and the plan after
+the first trials had reached the tree stage, gave rows S1 to S10. Each row gives the failing case, the change made, and the test or run that
 covers it.
 
 .. list-table::
