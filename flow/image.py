@@ -35,7 +35,7 @@ while not layers.at_end():
     layers.next()
 
 # Optional marks, such as the spare clusters of release 2.0: a file of boxes in um, one a line,
-# drawn in red over the layout (-rd marks_file=FILE)
+# drawn in magenta with a black frame over the layout (-rd marks_file=FILE)
 if "marks_file" in globals():
     layout = view.cellview(0).layout()
     top = layout.top_cell()
@@ -48,8 +48,8 @@ if "marks_file" in globals():
             boxes += 1
     properties = pya.LayerPropertiesNode()
     properties.source = "1000/0@1"
-    properties.fill_color = 0xFF0000
-    properties.frame_color = 0xFF0000
+    properties.fill_color = 0xFF00FF
+    properties.frame_color = 0x000000
     properties.dither_pattern = 0
     properties.width = 2
     view.insert_layer(view.end_layers(), properties)

@@ -74,7 +74,7 @@ r2-layout: $(ECO1_SRC)/applied
 
 # The layout picture with the spare clusters marked
 $(R2_DIR)/spare_marks.txt: r2-layout flow/spare_marks.py
-	@$(OR_PY) flow/spare_marks.py $(R2_FINAL)/11_final.odb $@ 6
+	@$(OR_PY) flow/spare_marks.py $(R2_FINAL)/11_final.odb $@ 10
 $(IMAGE_DIR)/r2.png: $(R2_DIR)/spare_marks.txt flow/image.py
 	@mkdir -p $(IMAGE_DIR)
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(R2_FINAL)/11_final.def -rd png_file=$@ -rd marks_file=$<

@@ -6,7 +6,8 @@ import odb
 from openroad import Design, Tech
 
 database, out, margin = sys.argv[1], sys.argv[2], float(sys.argv[3])
-design = Design(Tech())
+tech = Tech()
+design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 to_um = 1.0 / block.getDbUnitsPerMicron()

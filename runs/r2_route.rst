@@ -5,6 +5,13 @@ This is the first routed layout of release 2.0, built in the development build a
 the global route of :doc:`r2_tree` (commit ``d5de96b``, the ECO's extraction named in full by
 ``26f0d88``). It decided the size of the post-route timing ECO.
 
+.. figure:: img/r2.png
+
+   The ECO layout of release 2.0 with its 69 spare clusters marked in magenta, written by
+   ``flow/image.py`` with the boxes of ``flow/spare_marks.py`` (``make runs/img/r2.png``). The dense
+   clusters lie round the APB register file, the status transfer and the sequencer near the north
+   edge; the others on the grid and in the pin channels between the covariance macros.
+
 Detailed route
 --------------
 
