@@ -157,10 +157,12 @@ for index, statement in enumerate(statements):
         outputs = {}
     added = []
     parts = []
+    written = set()
     for pin, expression in pin_pattern.findall(body):
         bits, is_concat = connection_bits(expression)
         for position, bit in enumerate(bits):
             bit_pin = f"{pin}[{len(bits) - 1 - position}]" if is_concat else pin
+            written.add(bit_pin)
             if not bit or "'" in bit:
                 open_outputs += bit_pin in outputs
                 continue
@@ -189,6 +191,9 @@ for index, statement in enumerate(statements):
             bits[position] = wire
         joined = "{" + ", ".join(spaced(bit) for bit in bits) + "}" if is_concat else spaced(bits[0])
         parts.append(f".{pin}({joined})")
+    # A spare cell's output drives nothing, and the netlist leaves the pin out
+    if name.startswith("spare_"):
+        open_outputs += sum(1 for output in outputs if output not in written)
     statements[index] = ("\n" + "\n".join(added) + "\n " if added else "\n ") + \
         f"{master} {instance_name} (" + ",\n    ".join(parts) + ")"
 
