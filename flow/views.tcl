@@ -272,6 +272,7 @@ report_parasitic_annotation -report_unannotated
 set annotation [split [sta::redirect_string_end] \n]
 set partial {}
 set unread 0
+set spare_outputs 0
 set section ""
 foreach line $annotation {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
@@ -281,6 +282,8 @@ foreach line $annotation {
             lappend partial $driver
         } elseif {[set bterm [[ord::get_db_block] findBTerm $driver]] ne "NULL" && [[$bterm getNet] getITermCount] == 0} {
             incr unread
+        } elseif {[string match spare_* $driver] && [set iterm [[ord::get_db_block] findITerm $driver]] ne "NULL" && [$iterm getNet] eq "NULL"} {
+            incr spare_outputs
         } else {
             error "views: $driver drives loads with no parasitics"
         }
@@ -519,6 +522,9 @@ if {[llength $dropped]} {
 }
 if {[llength $partial]} {
     lappend common "Note: the nets driven by [join $partial {, }] have partial parasitics in this layout (an open in the clock trunk), so arcs through them rest on an incomplete extraction."
+}
+if {$spare_outputs} {
+    lappend common "$spare_outputs outputs of spare cells drive nothing."
 }
 if {$unread} {
     lappend common "$unread unread inputs have no parasitics and no loads."
