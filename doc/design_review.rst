@@ -305,7 +305,7 @@ covers it.
      - The spare flops are clocked from leaves of their own domain, with D and reset tied, and the
        stitcher takes them into the eight chains by place, within one flop of each other.
      - Chain and floorplan checks, scan shift with SDF at both corners
-     - Open: the placed database's 8 chains of 1,002 and 1,003 flops hold all 96 spare flops (``r2-check-floorplan``); scan shift with SDF not yet run on a 2.0 layout
+     - Closed for the development layout: 8 chains of 1,002 and 1,003 flops hold all 96 spare flops, and scan shift passes with zero delays and with SDF at both corners (:doc:`../runs/r2_route`); the clean-checkout sign-off repeats it
    * - L2
      - The spares' area budget was not shown; Booth's saving was a pre-freeze cell count.
      - Serious

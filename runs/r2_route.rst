@@ -107,6 +107,26 @@ The post-route ECO target of 250 cell changes is missed (351). The cause is the 
 inputs' hold delay cells after routing, which none of the three closure attempts of
 :doc:`r2_closure` addressed, since they were aimed at setup. One setup endpoint (-0.008 ns) and one
 macro output (0.34 fF over) remain for a second, scripted ECO round on this routed database. The
-skew, 0.595 ns at the slow corner, is 5 ps under its limit. Not run on this layout: ``drc``,
-``lvs``, ``gatesim``, the function checks (``bfw_eco1`` covers the same RTL and testbench), the
-project's other own scripts, the SDF runs, ``check-density`` and the views.
+skew, 0.595 ns at the slow corner, is 5 ps under its limit.
+
+Own scripts
+-----------
+
+``make signoff-r2-own`` on the same layout and the tool's parasitics and currents:
+
+* Floorplan targets with the spares: PASS (47.95%, 8 chains of 1,002 to 1,003 flops, 69 clusters
+  as planned, macros in release 1.0's places).
+* ``checks``: 7 of 7 passed. Supply EM at 1.25 times 21.3% worst wire (Metal1) and 7.0% worst via
+  (TopVia2); clock trunk 8.7% worst (one Via1 cut); TopMetal2 no pair closer than 5 um; scan shift
+  through all 8 chains, four-state and BIST with zero delays.
+* Scan shift and BIST with the layout's delays first failed in ``scripts/sdf_netlist.py``, which
+  took the 690 unconnected outputs of spare gates for SDF outputs missing from the netlist
+  (``ce51cd5`` takes a spare cell's left-out output as open). Run again, scan shift with SDF
+  passed at the slow and fast corners; the BIST runs with SDF had not ended when this was written.
+* ``check-density``: PASS.
+* The views stopped in ``flow/views.tcl``, which found the spare gates' outputs without parasitics
+  (``78f382b`` takes them as outputs that drive nothing). The views had not been written again
+  when this was written.
+
+Not run on this layout: ``drc``, ``lvs`` and ``gatesim`` (started, not ended), and the function
+checks (``bfw_eco1`` covers the same RTL and testbench).
