@@ -128,5 +128,7 @@ Own scripts
   (``78f382b`` takes them as outputs that drive nothing). The views had not been written again
   when this was written.
 
-Not run on this layout: ``drc``, ``lvs`` and ``gatesim`` (started, not ended), and the function
-checks (``bfw_eco1`` covers the same RTL and testbench).
+A second run, ``signoff run signoff/bfw_r2.toml --only drc,lvs,gatesim``, passed ``gatesim`` (24
+of 24 items, 367 s) and ``lvs`` (11 of 11 items, 837 s, the macros as the kit's black boxes); its
+``drc`` had not ended when this was written. The function checks were not run on this
+configuration, since ``bfw_eco1`` covers the same RTL and testbench.
