@@ -121,8 +121,8 @@ Own scripts
   through all 8 chains, four-state and BIST with zero delays.
 * Scan shift and BIST with the layout's delays first failed in ``scripts/sdf_netlist.py``, which
   took the 690 unconnected outputs of spare gates for SDF outputs missing from the netlist
-  (``ce51cd5`` takes a spare cell's left-out output as open). Run again, scan shift with SDF
-  passed at the slow and fast corners; the BIST runs with SDF had not ended when this was written.
+  (``ce51cd5`` takes a spare cell's left-out output as open). Run again, scan shift and BIST with
+  SDF passed at the slow and fast corners.
 * ``check-density``: PASS.
 * The views stopped in ``flow/views.tcl``, which found the spare gates' outputs without parasitics
   (``78f382b`` takes them as outputs that drive nothing). The views had not been written again

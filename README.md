@@ -42,7 +42,8 @@ at 12 threads, from the flow of `d5de96b` with the ECO's extraction named by `26
 | Power, static drop | 1.6% at the workload's power | 100.4 mW, 0.462% | `runs/r2_route.rst` | met |
 | `frozen`, `equiv`, `rtl`, `grid`, `routing`, `antenna` and 11 more checks | pass | pass on the development layout | `runs/r2_route.rst` | met in development |
 | Own scripts: floorplan and spares, EM, trunk, TopMetal2, chains, scan shift, four-state, BIST, density | pass | all pass on the development layout (EM 21.3% / 7.0%, trunk 8.7%) | `runs/r2_route.rst` | met in development |
-| Scan shift with SDF, BIST with SDF, views | pass | scan shift with SDF passes at both corners after a fix of the SDF script for spare outputs; BIST with SDF and the views not yet run to the end | `runs/r2_route.rst` | open |
+| Scan shift and BIST with SDF | pass at the slow and fast corners | pass on the development layout, after a fix of the SDF script for spare outputs | `runs/r2_route.rst` | met in development |
+| Views and their check | nine views agree with the layout | not yet run to the end, after a fix of the views script for spare outputs | `runs/r2_route.rst` | open |
 | LVS, gatesim | pass | pass on the development layout | `runs/r2_route.rst` | met in development |
 | DRC | no marker | not yet run to the end on a 2.0 layout | | open |
 | Sign-off of release 2.0 | `SIGNOFF PASS bfw_r2` from a clean checkout, with `lock` and `frozen` | not run: the first clean-checkout run was stopped at its tree stage, which this session then fixed (`runs/r2_tree.rst`) | | open |
@@ -63,8 +64,8 @@ Open items:
 
 - Release 2.0 is not signed off: its development layout misses setup at one endpoint (-0.008 ns)
   and capacitance at one macro output (0.34 fF), which need a second, scripted ECO round on the
-  routed database; DRC, BIST with SDF and the views have not run to the end on it; and the
-  clean-checkout `make signoff` has not run to the end.
+  routed database; DRC and the views have not run to the end on it; and the clean-checkout
+  `make signoff` has not run to the end.
 - Release 2.0's post-route timing ECO makes 351 cell changes against the target of 250, because
   the macro inputs' hold delay cells exceed the slew target once routed. Setup at global route
   (-0.020 ns) met its target.
