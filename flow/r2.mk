@@ -66,11 +66,49 @@ SPARE_REACH := 500
 SPARE_UNIT_REACH := 200
 SPARE_UNIT_NEED := 33 16 200 6 4
 
-# Release 2.0's layout: the whole flow to the timing ECO's routed database and GDS in R2_DIR/eco
-R2_FINAL := $(R2_DIR)/eco
+# A second round of the timing ECO, on the first round's routed layout and the sign-off tool's
+# extraction of it. It runs flow/eco.tcl once more, with settings that change only what that
+# extraction fails: on the development layout of runs/r2_route, one setup endpoint at -0.008 ns
+# (a macro read through the first round's output buffer and two wire buffers) and one macro output
+# at 64.34 fF against 64. Sizing alone repairs setup; no drive or skew buffers, and macro inputs
+# are left at the slews that passed (0.381 ns at most there). Hold is repaired only under
+# R2_ECO2_HOLD_MARGIN, which no endpoint was under there (19 were under the first round's 0.08 ns),
+# so the round does not add the delay cells that a full hold pass would.
+R2_ECO2_DIR := $(R2_DIR)/eco2
+R2_ECO2_SIGNOFF := $(R2_DIR)/signoff/eco
+R2_ECO2_SPEF_SLOW := $(R2_ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+R2_ECO2_SPEF_FAST := $(R2_ECO2_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+R2_ECO2_HOLD_MARGIN := 0.04
+R2_ECO2_SETTINGS := ECO_MACRO_SLEW=1.0 ECO_SETUP_MARGIN=0.05 ECO_SETUP_ROUNDS=4 ECO_SETUP_BUFFER=0 \
+	ECO_SKEW_BUFFERS=0 ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR=1 \
+	HOLD_MARGIN=$(R2_ECO2_HOLD_MARGIN)
+$(R2_ECO2_SPEF_SLOW) $(R2_ECO2_SPEF_FAST) &: $(R2_DIR)/eco/11_final.gds
+	@mkdir -p $(R2_ECO2_SIGNOFF)
+	$(SIGNOFF) run signoff/bfw_r2.toml -D layout=$(R2_DIR)/eco --only parasitics --out $(R2_ECO2_SIGNOFF) > $(R2_ECO2_SIGNOFF).log 2>&1; \
+	tail -n 3 $(R2_ECO2_SIGNOFF).log; test -f $(R2_ECO2_SPEF_SLOW) -a -f $(R2_ECO2_SPEF_FAST)
+$(R2_ECO2_DIR)/10_drt.key: $(R2_DIR)/eco/11_final.odb $(R2_ECO2_SPEF_SLOW) $(R2_ECO2_SPEF_FAST) FORCE
+	$(call stage_key,$@,$< $(R2_ECO2_SPEF_SLOW) $(R2_ECO2_SPEF_FAST) flow/common.tcl flow/layer_rc.tcl flow/clock_report.tcl flow/eco.tcl,$(GRT_ADJUSTMENTS) $(GRT_SETUP_MARGIN) $(FILL_CELLS) $(DRT_END_ITERATION) $(ECO_ANTENNA_ROUNDS) $(ECO_DRIVE_SLEW) $(R2_ECO2_SETTINGS))
+$(R2_ECO2_DIR)/10_drt.odb: $(R2_ECO2_DIR)/10_drt.key
+	@start=$$(date +%s); \
+	RUN_DIR=$(R2_DIR)/eco ECO_DIR=$(R2_ECO2_DIR) ECO_SPEF_SLOW=$(R2_ECO2_SPEF_SLOW) ECO_SPEF_FAST=$(R2_ECO2_SPEF_FAST) $(R2_ECO2_SETTINGS) \
+		$(OR_STAGE) -log $(R2_ECO2_DIR)/12_eco.log flow/eco.tcl; status=$$?; \
+	echo "eco round 2: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 -a -f $@
+$(R2_ECO2_DIR)/11_final.key: $(R2_ECO2_DIR)/10_drt.odb FORCE
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/final.tcl flow/clock_report.tcl,)
+$(R2_ECO2_DIR)/11_final.odb: $(R2_ECO2_DIR)/11_final.key
+	@start=$$(date +%s); \
+	RUN_DIR=$(R2_ECO2_DIR) $(OR_STAGE) -log $(R2_ECO2_DIR)/11_final.log flow/final.tcl; status=$$?; \
+	echo "final: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 -a -f $@
+.PHONY: eco2
+eco2: $(R2_ECO2_DIR)/11_final.odb $(R2_ECO2_DIR)/11_final.gds
+
+# Release 2.0's layout: the whole flow to the second ECO round's routed database and GDS
+R2_FINAL := $(R2_ECO2_DIR)
 .PHONY: r2-layout
 r2-layout: $(ECO1_SRC)/applied
-	@$(R2_MAKE) eco
+	@$(R2_MAKE) eco2
 
 # The layout picture with the spare clusters marked
 $(R2_DIR)/spare_marks.txt: r2-layout flow/spare_marks.py

@@ -4,9 +4,10 @@ include = "signoff/bfw.limits.toml"
 design = "eco/eco1/design.json"
 patience = 4
 
-# The routed views come from release 2.0's timing ECO, or from another folder with -D layout=FOLDER
+# The routed views come from the second round of release 2.0's timing ECO, or from another folder
+# with -D layout=FOLDER
 [vars]
-layout = "build/r2/eco"
+layout = "build/r2/eco2"
 
 [files]
 synth = "build/r2/1_synth.v"
