@@ -178,6 +178,13 @@ signoff-r2-own:
 	@if grep -qv '^0$$' $(BUILD)/signoff/r2-*.status; then echo "signoff: release 2.0 failed"; exit 1; fi
 	@echo "signoff: release 2.0, every step passed"
 
+# Port timing of release 1.1's and 2.0's views side by side, for the integration guide. It needs
+# both sets of views in the build (make signoff-1x and make signoff).
+.PHONY: r2-port-timing
+r2-port-timing:
+	python3 scripts/port_timing.py --label "Release 1.1" $(BUILD)/views-eco1 --label "Release 2.0" $(BUILD)/views-r2 \
+		--rst $(BUILD)/port_timing.rst
+
 # The release run of release 2.0 in the same checkout, after make signoff
 .PHONY: release-r2
 release-r2:

@@ -17,6 +17,20 @@ test-model:
 
 unit: unit-arith unit-mem unit-infra
 
+# Port timing table of the views, which must fail on each damaged copy of a small view set
+PORT_TIMING_CASES := tests/cases/port_timing
+PORT_TIMING_FAULTS := missing_file stray_port broken_group truncated no_arcs short_index
+.PHONY: test-port-timing
+test-port-timing:
+	python3 scripts/port_timing.py --label good $(PORT_TIMING_CASES)/good
+	@for fault in $(PORT_TIMING_FAULTS); do \
+		python3 $(PORT_TIMING_CASES)/damage_views.py $(PORT_TIMING_CASES)/good $(BUILD)/port-timing-bad --fault $$fault || exit 1; \
+		if python3 scripts/port_timing.py --label good $(PORT_TIMING_CASES)/good --label bad $(BUILD)/port-timing-bad; then \
+			echo "test-port-timing: $$fault passed"; exit 1; \
+		fi; \
+		echo "test-port-timing: $$fault caught"; \
+	done
+
 # Design, testbench and lock of the release as the sign-off tool judges them. Coverage and mutants
 # run on the ECO's patched design (signoff-function-eco1), which holds the release's RTL too.
 signoff-function:
@@ -38,4 +52,4 @@ signoff-lock:
 # Release 2.0 has release 1.1's RTL and testbench, so bfw_eco1's function checks cover its design;
 # its own synthesis, placement with the spares, floorplan check and early sign-off stand in for
 # release 1.0's placement, which make still rebuilds
-ci: test-model unit unit-eco1 signoff-lock signoff-function-eco1 eco1-derive r2-check-floorplan r2-check-floorplan-bad r2-signoff-early
+ci: test-model test-port-timing unit unit-eco1 signoff-lock signoff-function-eco1 eco1-derive r2-check-floorplan r2-check-floorplan-bad r2-signoff-early
