@@ -321,3 +321,13 @@ the standard-cell area without fill. The record of each run is linked from its n
      - not run
      - 1,177,885
      - 47.95%
+   * - :doc:`r2_eco2`
+     - ``a2bb9ba``
+     - Second timing ECO round of release 2.0 (3 cell changes), sign-off of slack, electrical, routing and DRC
+     - +0.070
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,177,912
+     - 47.95%
