@@ -84,7 +84,7 @@ signed off, so take release 1.1's views for now. For the chip it changes the fol
      - Release 1.1's (0x42465702)
    * - GDS, netlist, parasitics, timing views
      - ``build/views-eco1/``
-     - New, from ``build/r2/eco``, written by the same ``make views`` rules into
+     - New, from ``build/r2/eco2``, written by the same ``make views`` rules into
        ``build/views-r2/``
    * - Register clock arrival, port timing
      - 2.585 ns mean register arrival after the ``clk_core`` pin at the slow corner

@@ -59,7 +59,10 @@ What changes
        register's fanout tree, which sizing cannot mend, so its setup repair at global route may
        also buffer (:doc:`../runs/r2_closure`). The tree stage gives back the delay buffers of a
        clock gate that it left late (:doc:`../runs/r2_tree`). The ECO stage stays, and its area
-       is in the spare budget.
+       is in the spare budget. A second round of the same ECO script, on the first round's routed
+       database and the sign-off tool's extraction of it, mends what that extraction still fails
+       with as few changes as it can (:doc:`../runs/r2_eco2`): sizing for setup, and a buffer at
+       each macro output near its capacitance limit.
    * - Area
      - Utilization of the final layout, spares counted, at 48% or less, on release 1.0's die. The
        spare count is set from the headroom measured on the layout without spares, less the

@@ -106,7 +106,8 @@ State
 The post-route ECO target of 250 cell changes is missed (351). The cause is the slew of the macro
 inputs' hold delay cells after routing, which none of the three closure attempts of
 :doc:`r2_closure` addressed, since they were aimed at setup. One setup endpoint (-0.008 ns) and one
-macro output (0.34 fF over) remain for a second, scripted ECO round on this routed database. The
+macro output (0.34 fF over) remained for a second, scripted ECO round on this routed database,
+which :doc:`r2_eco2` records. The
 skew, 0.595 ns at the slow corner, is 5 ps under its limit.
 
 Own scripts

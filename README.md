@@ -127,7 +127,7 @@ afresh. The layout keeps release 1.0's gates, and `equiv` proves them against th
 | `make eco` | The routed layout, the sign-off tool's parasitics of it, and the timing ECO into `build/flow/eco/`, the delivered layout. |
 | `make views` | The hand-off views of the release 1.0 layout into `build/views/` and of the ECO layout into `build/views-eco1/` (`doc/integration.rst`), and `make check-views` compares the timing views with the block. |
 | `make eco1` | ECO `eco1` (release 1.1): the patch applied to a copy in `build/eco1/src/`, its synthesis, the change derived from the two netlists, and the ECO on the release's routed database into `build/eco1/11_final.{odb,def,v,gds}` (`doc/eco1.rst`). |
-| `make signoff` | Release 2.0 from a clean checkout: its whole flow in `build/r2/` (synthesis of the patched RTL, placement with the spare cells, tree, routing and timing ECO into `build/r2/eco/`), then `signoff run signoff/bfw_r2.toml --record`, the floorplan targets with the spares, the project's own scripts, scan shift and BIST with the layout's delays, `check-density`, and the views with `check-views` (`doc/release_2.rst`). The layout stages run at 12 threads whatever THREADS says, since they repeat byte for byte only at one count; THREADS sets the rest. |
+| `make signoff` | Release 2.0 from a clean checkout: its whole flow in `build/r2/` (synthesis of the patched RTL, placement with the spare cells, tree, routing, the timing ECO into `build/r2/eco/` and its second round into `build/r2/eco2/`), then `signoff run signoff/bfw_r2.toml --record`, the floorplan targets with the spares, the project's own scripts, scan shift and BIST with the layout's delays, `check-density`, and the views with `check-views` (`doc/release_2.rst`). The layout stages run at 12 threads whatever THREADS says, since they repeat byte for byte only at one count; THREADS sets the rest. |
 | `make release-r2` | `signoff run signoff/bfw_r2.toml --release` on the same build, after `make signoff`. |
 | `make r2-STAGE` | One flow stage of release 2.0 (`r2-synth`, `r2-place`, `r2-grt`, ...), and `make r2-check-floorplan` the floorplan and spare targets on its placed database. |
 | `make signoff-1x` | Releases 1.0 and 1.1: the whole flow to the release's GDS and ECO `eco1` on it, then for each the whole `signoff` run with `--record`, the own scripts, scan shift and BIST with the layout's delays, and the views. `make -j2 signoff-1x THREADS=7` runs the two side by side. The layout stages run at 12 threads for the release and 8 for the ECO. |
