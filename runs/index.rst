@@ -331,3 +331,13 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,177,912
      - 47.95%
+   * - :doc:`r2_signoff_1`
+     - ``a2bb9ba``
+     - Clean-checkout ``make signoff`` of release 2.0: ``SIGNOFF PASS bfw_r2``, own scripts and views
+     - +0.070
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,177,912
+     - 47.95%
