@@ -305,14 +305,14 @@ covers it.
      - The spare flops are clocked from leaves of their own domain, with D and reset tied, and the
        stitcher takes them into the eight chains by place, within one flop of each other.
      - Chain and floorplan checks, scan shift with SDF at both corners
-     - Closed for the development layout: 8 chains of 1,002 and 1,003 flops hold all 96 spare flops, and scan shift passes with zero delays and with SDF at both corners (:doc:`../runs/r2_route`); the clean-checkout sign-off repeats it
+     - Closed: 8 chains of 1,002 and 1,003 flops hold all 96 spare flops, and scan shift passes with zero delays and with SDF at both corners on the signed-off layout (:doc:`../runs/r2_signoff_1`)
    * - L2
      - The spares' area budget was not shown; Booth's saving was a pre-freeze cell count.
      - Serious
      - The Booth netlist was placed and measured first, and the spare count was set from the
        measured growth to the final layout, less the post-route ECO's share.
      - :doc:`../runs/r2_booth`, :doc:`../runs/r2_spares`; floorplan check of the spare count
-     - Met on the development layout: 47.95% with the spares (:doc:`../runs/r2_route`); the clean-checkout sign-off must repeat it
+     - Met: 47.95% with the spares on the signed-off layout (:doc:`../runs/r2_signoff_1`)
    * - L3
      - No spare antenna diodes, which ``eco1`` needed.
      - Serious
@@ -333,7 +333,7 @@ covers it.
      - The worst global-route paths were read and fixed where they lie, and the post-route ECO
        stays in the flow with its area in the budget.
      - :doc:`../runs/r2_closure`; global-route and ECO figures of the release 2.0 records
-     - Open: setup -0.020 ns at global route (met), but the post-route ECO made 351 cell changes against 250, most of them slew repairs at the macro inputs' hold cells (:doc:`../runs/r2_route`)
+     - Open: setup -0.020 ns at global route (met), but the post-route ECO made 354 cell changes in two rounds against 250, most of them slew repairs at the macro inputs' hold cells (:doc:`../runs/r2_route`, :doc:`../runs/r2_eco2`)
    * - L6
      - CI would pass 20 minutes.
      - Minor
@@ -347,14 +347,14 @@ covers it.
      - The integration notes give release 2.0's clock arrival and port timing beside release
        1.x's, and tell the chip to re-time with the 2.0 views.
      - ``check-views`` on the 2.0 layout; :doc:`integration`
-     - Open: the 2.0 views are not yet written
+     - Closed: the 2.0 views agree with the flat block within 1 ps, and the integration notes give both releases' clock arrival and port timing (:doc:`../runs/r2_signoff_1`)
    * - S1
      - The spare gates, diodes and ties were made dont_touch before ``global_connect``, which skips
        dont_touch cells, so 1,620 of them had no supply.
      - Serious
      - The spare step connects supplies first, counts unpowered pins and fails on any.
      - Placement log; ``grid`` on the 2.0 layout
-     - Closed for the development layout: ``grid`` passed (:doc:`../runs/r2_route`); the clean-checkout sign-off repeats it
+     - Closed: ``grid`` passed on the signed-off layout (:doc:`../runs/r2_signoff_1`)
    * - S2
      - ``eco1`` added 33 registers on ``clk_core`` and 16 on ``pclk``, but the status transfer's
        dense clusters had ``pclk`` flops although its registers are mostly on ``clk_core``, and
@@ -370,7 +370,7 @@ covers it.
      - The spare count was cut to fit the growth measured on release 2.0's own global route, less
        the post-route ECO's share.
      - :doc:`../runs/r2_spares`; floorplan step of the sign-off on the final layout
-     - Met on the development layout: 47.95% with the spares (:doc:`../runs/r2_route`); the clean-checkout sign-off must repeat it
+     - Met: 47.95% with the spares on the signed-off layout (:doc:`../runs/r2_signoff_1`)
    * - S4
      - The leaf-balance change was not in the flow, and the closure targets were checked nowhere.
      - Serious
@@ -378,7 +378,7 @@ covers it.
        minutes). Setup repair at global route may buffer in release 2.0, and the run records
        give both targets against their figures.
      - :doc:`../runs/r2_closure`
-     - Open: setup -0.020 ns at global route (met), but the post-route ECO made 351 cell changes against 250, most of them slew repairs at the macro inputs' hold cells (:doc:`../runs/r2_route`)
+     - Open: setup -0.020 ns at global route (met), but the post-route ECO made 354 cell changes in two rounds against 250, most of them slew repairs at the macro inputs' hold cells (:doc:`../runs/r2_route`, :doc:`../runs/r2_eco2`)
    * - S5
      - The ``[frozen]`` start is rebuilt by the same scripts as release 2.0 and compared only
        ports, pins, pin order and outline, not macro places or the grid.
@@ -387,7 +387,7 @@ covers it.
        check compares every macro's place and orientation with it, and the 1.x layouts are
        rebuilt from a clean checkout and compared byte for byte with the recorded ones.
      - ``frozen``; floorplan check ``reference``; the clean-checkout rebuild of releases 1.0 and 1.1 (README)
-     - Closed for the development layout: ``frozen`` passed on the routed ECO layout, the floorplan check's ``reference`` passes there, and releases 1.0 and 1.1 were rebuilt byte for byte from a clean checkout; the clean-checkout sign-off repeats ``frozen``
+     - Closed: ``frozen`` and the floorplan check's ``reference`` passed on the signed-off layout (:doc:`../runs/r2_signoff_1`), and releases 1.0 and 1.1 were rebuilt byte for byte from a clean checkout
    * - S6
      - Dense spare flops could be stitched into chains far from their clusters.
      - Minor
@@ -414,7 +414,7 @@ covers it.
      - ``structure``, ``frozen``, ``equiv``, ``crossings`` and ``rtl`` were run on the first
        global-routed 2.0 netlist with its spares, and passed.
      - ``signoff run --only`` on the global-routed netlist; the whole sign-off run
-     - Closed for the development netlist: all five passed with 8 of 31,020 ``rtl`` points on random cycles; the sign-off run repeats them
+     - Closed: all five passed on the signed-off layout, with 9 of 31,020 ``rtl`` points on random cycles (:doc:`../runs/r2_signoff_1`)
    * - S10
      - The Booth decision was contradicted in the flow's comments and had no run record.
      - Minor

@@ -341,3 +341,13 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,177,912
      - 47.95%
+   * - :doc:`release_2_0`
+     - ``a2bb9ba``
+     - ``signoff run signoff/bfw_r2.toml --release`` in the clean checkout: ``SIGNOFF PASS bfw_r2: 31 passed``
+     - +0.070
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,177,912
+     - 47.95%
