@@ -80,8 +80,9 @@ tree-stage script gained a step that only release 2.0 turns on, the same checkou
 tree stage again and got the same database byte for byte. Later commits changed no layout stage
 that release 1.x runs. Two sign-off scripts changed for spare cells' unconnected outputs
 (`ce51cd5`, `78f382b`): with the views script of `78f382b`, release 1.1's 28 view files came out
-byte for byte as before, in the development build. Scan shift and BIST with SDF were not run again
-on release 1.x after `ce51cd5`. The picture script gained an optional file of marks, which release
+byte for byte as before, and with the SDF script of `ce51cd5` scan shift and BIST with SDF
+passed again on release 1.1's layout at the slow and fast corners, both in the development build.
+They were not run again on release 1.0's layout. The picture script gained an optional file of marks, which release
 1.x's pictures do not use.
 
 Open items:
