@@ -7,6 +7,9 @@ its utilization leaves 858 um2 under the 48% limit (:doc:`spec`). Release 2.0 is
 same level, built from synthesis, that carries spare cells (:doc:`spares`) in release 1.0's outline.
 A metal-only ECO on those spares, release 2.1, follows it.
 
+Release 2.0 is commit ``a2bb9ba``, signed off from a clean checkout (:doc:`../runs/r2_signoff_1`,
+:doc:`../runs/release_2_0`).
+
 What stays
 ----------
 
