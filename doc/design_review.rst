@@ -339,7 +339,7 @@ covers it.
      - Minor
      - CI places release 2.0 in place of release 1.0 and shares ``bfw_eco1``'s function checks.
      - CI time
-     - Closed: ``.ci/run`` passed on fresh clones with an empty home folder, in 932 s at ``82cf24d`` and 770 s at ``3fd4f6b``
+     - Closed: ``.ci/run`` passed on fresh clones with an empty home folder, in 932 s at ``82cf24d``, 770 s at ``3fd4f6b`` and 665 s at ``20c03e4``
    * - L7
      - The clock arrival moves with a new tree, so release 2.0 is a drop-in for the floorplan but
        not for timing.

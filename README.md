@@ -21,8 +21,8 @@ scan shift and BIST with the layout's delays at the slow and fast corners, `chec
 nine views with `check-views`. In the same checkout `make release-r2` ran `signoff run
 signoff/bfw_r2.toml --release` and gave `SIGNOFF PASS bfw_r2: 31 passed`, `record` included
 (`runs/release_2_0.rst`). The figures below come from the recorded run. Commits after
-`a2bb9ba` add a port timing table of the views and its test, and change records and documents; no
-flow stage or sign-off step.
+`a2bb9ba` add a port timing table of the views and its test, let CI take pytest from apt, and
+change records and documents; no flow stage or sign-off step.
 
 | Target | Specification | Release 2.0 (`a2bb9ba`) | Release 1.1 (`c318048`) | State |
 |---|---|---|---|---|
