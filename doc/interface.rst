@@ -49,11 +49,13 @@ Clocks, resets and test
    * - ``mbist_en``
      - in
      - 1
-     - BIST request, asynchronous level. A rising edge requests one run.
+     - BIST request, asynchronous level. A rising edge requests one run, and the level must stay
+       high until ``mbist_done`` rises (Memory BIST in :doc:`spec`).
    * - ``mbist_done``
      - out
      - 1
-     - ``clk_core``. High from the end of a run until ``mbist_en`` falls.
+     - ``clk_core``. High from the end of a run until ``mbist_en`` falls, and clears within 4 cycles
+       of the fall.
    * - ``mbist_fail``
      - out
      - 1
@@ -90,9 +92,10 @@ Channel input (``clk_core``)
      - 128
      - Antenna ``k``: I at bits ``32k+15`` to ``32k``, Q at bits ``32k+31`` to ``32k+16``, signed.
 
-``ch_ready`` is high only with a configuration received since the last core reset, room in the
-skid buffer, and the phase ``ACCUM``, or ``IDLE`` with no BIST run pending. After a core reset the
-first configuration arrives, and ``ch_ready`` rises, within 0.6 us. ``wgt_avail`` and
+``ch_ready`` is high exactly when a configuration has been received since the last core reset,
+the skid buffer has room, and the phase is ``ACCUM``, or ``IDLE`` with no BIST run pending. After a
+core reset the first configuration arrives, and ``ch_ready`` rises, within 0.6 us, counted from the
+later release where ``presetn`` is also held. ``wgt_avail`` and
 ``wgt_rd_ready`` fall within 6 ``clk_core`` cycles of a rising edge of ``mbist_en``. At full rate it accepts one vector
 every 5 cycles at two lanes. The sender may hold ``ch_valid`` and its data for any time, and must not
 change them until they are accepted.
@@ -132,7 +135,8 @@ Weight read port (``clk_core``)
      - 128
      - Four Q1.15 complex weights in the layout of ``ch_h``.
 
-A read accepted at edge ``e`` is answered with ``wgt_rsp_valid`` high in the cycle after edge
+``wgt_rd_valid`` and ``wgt_rd_slot`` may change at any time before the read is accepted, because
+``wgt_rd_ready`` depends on ``wgt_avail`` alone. A read accepted at edge ``e`` is answered with ``wgt_rsp_valid`` high in the cycle after edge
 ``e+3``, for exactly one cycle. One read can be accepted every cycle, and responses come in order.
 There is no back-pressure on responses. A core reset drops the responses in flight. Because
 ``wgt_rd_ready`` is low whenever weights are written or tested, a read never meets a write.
@@ -199,16 +203,18 @@ Registers
      - RW
      - 0 ``END_ZONE``
      - 0
-     - Writing 1 requests the end of the running zone. Reads 1 while a request is being delivered.
-       A write of 1 while it reads 1 is ignored.
+     - Writing 1 requests the end of the running zone, and writing 0 has no effect. Reads 1 while
+       ``END_REQ`` or ``END_ACK`` is high, and a write of 1 is ignored while ``END_ACK`` is high.
+       After a read of 0 that happens only where a core reset came in between, whose first status
+       transfer returns ``END_ACK`` high.
    * - 0x00C
      - ``STATUS``
      - RO
      - 2:0 ``PHASE``, 3 ``WGT_AVAIL``, 4 ``CFG_VALID``, 6:5 ``END_CAUSE``, 7 ``BIST_BUSY``,
        8 ``BIST_DONE``, 9 ``BIST_FAIL``
      - 0
-     - Core status as of the last status transfer. ``END_CAUSE`` of the last zone: 1 ``ch_last``,
-       2 command, 3 idle timeout. ``BIST_BUSY`` is high while a run is pending or running. A core
+     - Core status as of the last status transfer. ``END_CAUSE`` of the last zone that ended, 0 until
+       the first zone after a core reset ends: 1 ``ch_last``, 2 command, 3 idle timeout. ``BIST_BUSY`` is high while a run is pending or running. A core
        reset returns every field, and ``ZONE``, to 0.
    * - 0x010
      - ``ZONE``
@@ -231,7 +237,10 @@ Registers
        It wraps from 0xFFFF to 0. Added in release 1.1, in release 1.0 an unmapped address.
 
 Unlisted bits read 0. Status registers lag the core by one status transfer, at least 4 ``pclk``
-periods and under 0.5 us.
+periods and under 0.5 us. No status transfer runs while either domain is in reset, and after a
+reset the 0.5 us is counted from the release. The fields of one transfer can reflect events up to one
+``clk_core`` cycle apart, for example ``VECTORS`` against ``PHASE``, or ``WGT_COUNT`` against
+``WGT_AVAIL`` as below.
 
 Requests that meet
 ------------------

@@ -3,9 +3,9 @@ Brodnica-BFW specification
 
 The block computes downlink beamforming weights from uplink sounding. During the
 sounding zone it accumulates the covariance matrix of each of 256 user/band slots
-from channel vectors. After the zone it finds the dominant eigenvector of every
-slot's matrix by six steps of power iteration and writes that vector as four
-complex 16-bit weights, which the downlink precoder reads by slot. One complex
+from channel vectors. After the zone it runs six steps of power iteration on
+every slot's matrix and writes the resulting vector as four complex 16-bit
+weights, which the downlink precoder reads by slot. One complex
 multiply-accumulate array of ``LANES`` lanes serves both phases. The block is
 hardened flat in IHP SG13G2 at 140 MHz as the level ``bfw`` with the top module
 ``bfw``. Ports and registers are specified in :doc:`interface`.
@@ -134,21 +134,26 @@ At the end of the zone the first-touch map passes to the loader. The loader read
 cycle from port A. A slot that no vector touched in the last zone is loaded as a zero matrix,
 whatever the store holds. Otherwise the sixteen components pass through ``block_norm`` and give
 the 16-bit matrix ``M`` with ``M_jj`` real, ``M_jk`` (``j < k``) from the stored pair, and
-``M_kj = conj(M_jk)``.
+``M_kj = conj(M_jk)`` exactly, so a stored imaginary part that normalizes to -32768 gives +32768.
 
 Start vector
 ~~~~~~~~~~~~
 
 The start vector is the weighted column sum ``u_j = sum_k M_jk 2^(3-k)``, which the loader
-forms with shifts and adders, and ``v = block_norm(u)`` over its eight components. All four
-columns contribute, so no block of a block-diagonal matrix is left out. A start taken from a
-single column, however chosen, fails on a block-diagonal matrix whose dominant block does not
-contain that column.
+forms with shifts and adders, and ``v = block_norm(u)`` over its eight components.
 
-Note that ``u`` is zero when every vector of the slot is orthogonal to ``(8, 4, 2, 1)``, for example
-a single vector ``(4096, -8192, 0, 0)`` at ``ACC_SHIFT`` 8. The slot then gets zero weights, as a
-zero matrix does. A channel with equal amplitude on every antenna can never do this, because
-``8 > 4 + 2 + 1``.
+The weights are ``v`` after six steps from ``u``. Each step shrinks a component along a weaker
+eigenvector by the ratio of its eigenvalue to the largest, so the weights are the dominant
+eigenvector only where ``u`` has a component along it and the eigenvalues are well apart. A slot
+whose dominant eigenvector is orthogonal to ``u`` gets the strongest eigenvector that ``u`` reaches.
+For example, at ``ACC_SHIFT`` 8 the vectors ``(4096, -8192, 0, 0)`` and ``(0, 0, 1000, 0)``, the
+first with 84 times the power, give the weights ``(0, 0, 32767, 0)``, because the first vector's
+block adds nothing to ``u``. With two blocks of eigenvalues 14 and 11, the weaker on antennas 0
+and 1, the weights reach about 92% of the largest eigenvalue's gain.
+
+Where every vector of the slot is orthogonal to ``(8, 4, 2, 1)``, such as the first vector above
+alone, ``u`` is zero and the slot gets zero weights, as a zero matrix does. A channel with equal
+amplitude on every antenna can never do this, because ``8 > 4 + 2 + 1``.
 
 One step
 ~~~~~~~~
@@ -238,7 +243,8 @@ Phases
      - The zone ends (to ``DRAIN``).
    * - 2
      - ``DRAIN``
-     - The last update is written (to ``ITER``).
+     - The last update is written (to ``ITER``), at most 20 cycles after the zone ends at two lanes
+       (18 at three).
    * - 3
      - ``ITER``
      - The last weight is written (to ``IDLE``).
@@ -319,7 +325,8 @@ when its request and the synchronized acknowledge are both low, through a load r
 reset to 0, so the held bundle never changes while the source is in reset or while the destination
 may still capture it. The destination captures the held bundle when the synchronized request is high
 and its acknowledge is low. Only the request, acknowledge, load and the destination's valid flag are
-reset. A configuration written over APB reaches the core within 0.5 us.
+reset. A configuration or end command written over APB reaches the core within 0.5 us of the
+write's completion.
 
 The end command is a level ``END_REQ`` in the configuration bundle. The core keeps the last received
 level in a history bit that a core reset sets to 1, acts on a received change from 0 to 1, and returns
@@ -342,18 +349,23 @@ Memory BIST
 -----------
 
 ``mbist_en`` is synchronized into ``clk_core``. A rising edge requests one run, which starts once
-the sequencer is in ``IDLE``. A rise while ``rst_core_n`` is asserted requests nothing, so after a
-core reset ``mbist_en`` must fall and rise again. A pending run takes precedence over a new zone. The controller runs
+the sequencer is in ``IDLE``. ``mbist_en`` must stay high until ``mbist_done`` rises, and a core reset
+is the way to abandon a run. A rise while ``rst_core_n`` is asserted, or before the third
+``clk_core`` edge after its release, requests nothing, so ``mbist_en`` must then fall and rise
+again. A pending run takes precedence over a new zone. The controller runs
 March C- on all 14 macros in parallel through their BIST pins with all bit-mask bits set:
 ``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}``. There are four passes, each
 of 2,560 operations: port A with a solid background (0), port A with a checkerboard background
 (``0x55...5`` on even addresses, ``0xAA...A`` on odd addresses), then port B with both. The single-port
 macros repeat their one port in the last two passes. One cycle before and one after each change of
-``*_BIST_EN`` no macro is enabled. A run takes about 10,300 cycles.
+``*_BIST_EN`` no macro is enabled. Requested in ``IDLE``, ``mbist_done`` rises at the 10,252nd
+``clk_core`` edge after the rise of ``mbist_en``, or at the 10,253rd when the synchronizer takes
+the rise one edge later.
 
 Each collar compares the captured read data with the expected value and keeps a sticky fail bit.
 ``mbist_done``, ``mbist_fail`` (the OR of the fail bits) and the fail map in ``BIST_MAP`` hold the
-result until ``mbist_en`` falls, when they clear. A core reset abandons the run and clears the
+result until ``mbist_en`` falls. ``mbist_done`` and ``mbist_fail`` clear within 4 ``clk_core`` cycles of
+the fall (two synchronizer stages and the result register). A core reset abandons the run and clears the
 result. After a run the covariance store holds test patterns, which the first-touch map hides from
 the next iterate phase.
 

@@ -42,7 +42,7 @@ change records and documents; no flow stage or sign-off step.
 | Utilization of the final layout | 48% or less | 47.95% with the spares | 47.98% | met |
 | Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.462% worst rail at 100.4 mW | 0.477% at 103.1 mW | met |
 | Supply electromigration at 1.25 times | under 50% of each DC limit | 21.3% worst wire (Metal1), 7.0% worst via (TopVia2) | 21.4%, 7.2% | met |
-| Clock trunk at 1.25 times | double width, under 50% of each DC limit | every wire at double width, 8.7% worst (one Via1 cut) | 8.6% | met |
+| Clock trunk current, C x V x f at 1.32 V and 140 MHz | double width, under 50% of each DC limit | every wire at double width, 8.7% worst (one Via1 cut) | 8.6% | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | no pair closer | met |
 | Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | all pass with zero delays, on 8 chains of 1,002 to 1,003 flops (96 spares); scan shift and BIST also with the layout's delays at the slow and fast corners | all pass, 8 chains of 990 to 991 flops | met |
 | Synthesized cells | 64,000 or fewer (planned about 32,000) | 56,434 | 56,434 | met, over plan |
