@@ -14,3 +14,4 @@ all: flow
 include eco/eco1/eco1.mk
 include scripts/density.mk
 include flow/r2.mk
+include eco/r21/r21.mk

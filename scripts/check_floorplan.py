@@ -12,6 +12,7 @@ parser.add_argument("--stage", choices=["place", "final"], default="place")
 parser.add_argument("--config", default="flow/config.mk")
 parser.add_argument("--reference", help="a database whose outline and macro places and orientations the layout must keep (release 2.0: release 1.0's)")
 parser.add_argument("--spares", help="settings of the spare cells (release 2.0: flow/r2.mk); without it the layout must have none")
+parser.add_argument("--used", help="spare cells that a metal-only ECO connected, one name a line")
 args = parser.parse_args()
 
 failures = []
@@ -262,6 +263,10 @@ else:
         zone, index, kind = re.match(r"spare_([a-z]+)_(\d+)_(.*)_\d+$", inst.getName()).groups()
         clusters.setdefault((zone, index), []).append((kind, inst))
     problems = []
+    used = set(open(args.used).read().split()) if args.used else set()
+    unknown = used - {inst.getName() for inst in spare_insts}
+    if unknown:
+        problems.append(f"{len(unknown)} used spares not in the layout, {sorted(unknown)[0]}")
     spread = float(plan["SPARE_SPREAD"]) * to_dbu
     centres = {}
     for (zone, index), members in sorted(clusters.items()):
@@ -291,7 +296,9 @@ else:
                 for pin, tie in (("D", "sg13g2_tielo"), ("RESET_B", "sg13g2_tiehi")):
                     net = ties[pin]
                     drivers = [i.getInst().getMaster().getName() for i in net.getITerms() if i.isOutputSignal()] if net else []
-                    if drivers != [tie]:
+                    if inst.getName() in used and pin == "D" and drivers == [tie]:
+                        problems.append(f"{inst.getName()} is listed as used but its D is still on {tie}")
+                    if drivers != [tie] and inst.getName() not in used:
                         problems.append(f"{inst.getName()}/{pin} not on {tie}")
                 clock = inst.findITerm("CLK").getNet()
                 if clock is None:
@@ -299,6 +306,10 @@ else:
                 continue
             if not inst.isDoNotTouch():
                 problems.append(f"{inst.getName()} is not dont_touch")
+            if inst.getName() in used:
+                if not any(iterm.getNet() is not None for iterm in inst.getITerms() if iterm.isOutputSignal() or kind.startswith("antenna")):
+                    problems.append(f"{inst.getName()} is listed as used but not connected")
+                continue
             if kind.startswith("tie") or kind.startswith("antenna"):
                 continue
             for iterm in inst.getITerms():
@@ -371,6 +382,8 @@ else:
     for key in near:
         for kind, inst in clusters[key]:
             master = inst.getMaster().getName()
+            if inst.getName() in used:
+                continue
             if kind == "flop":
                 have["pclk flop" if clock_root(inst.findITerm("CLK").getNet()) == "pclk_int" else "clk_core flop"] += 1
             elif "dly" in master:

@@ -1,0 +1,98 @@
+# Release 2.1 of bfw: a metal-only ECO on release 2.0's spare cells
+
+R21_DIR := $(BUILD)/r21
+R21_SRC := $(R21_DIR)/src
+R21_PATCHES := $(ECO1_PATCHES) eco/r21/rtl.patch eco/r21/tb.patch
+R21_DESIGN := eco/r21/design.json
+R21_SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(R21_DESIGN))
+R21_TB := $(R21_SRC)/tb/bfw_tb.sv
+
+.PHONY: r21-src r21-synth bench-r21 bench-r21-before
+
+r21-src: $(R21_SRC)/applied
+r21-synth: $(R21_DIR)/synth/1_synth.v
+
+# Copy the released RTL and testbench and apply eco1's patches and then release 2.1's, again
+# whenever any of them changes
+$(R21_SRC)/applied.key: FORCE
+	$(call stage_key,$@,$(SOURCES) tb/bfw_tb.sv $(R21_PATCHES),$(R21_PATCHES))
+
+$(R21_SRC)/applied: $(R21_SRC)/applied.key
+	@rm -rf $(R21_SRC)/rtl $(R21_SRC)/tb
+	@mkdir -p $(R21_SRC)
+	@cp -r rtl tb $(R21_SRC)/
+	@for patch in $(R21_PATCHES); do \
+		patch -s -d $(R21_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "r21: $$patch does not apply"; exit 1; }; \
+		echo "r21: applied $$patch"; \
+	done
+	@touch $@
+
+$(R21_SOURCES) $(R21_TB): $(R21_SRC)/applied ;
+
+# Synthesis of the patched RTL by the release's own script and settings, which the sign-off tool
+# compares with the ECO's netlist
+$(R21_DIR)/synth/1_synth.key: $(R21_SRC)/applied FORCE
+	$(call stage_key,$@,$(R21_SOURCES) flow/synth.tcl $(ABC_SCRIPT) $(SLOW_LIBS),$(TOP) $(DONT_USE) $(CLOCK_PERIOD_PS))
+
+$(R21_DIR)/synth/1_synth.v: $(R21_DIR)/synth/1_synth.key
+	@echo "r21: synthesis of the patched RTL into $(R21_DIR)/synth"
+	@start=$$(date +%s); \
+	RUN_DIR=$(R21_DIR)/synth SOURCES="$(R21_SOURCES)" LANES= $(YOSYS) -q -l $(R21_DIR)/synth/1_synth.log -c flow/synth.tcl && \
+	echo "r21: synthesis $$(( $$(date +%s) - start )) s, $$(cat $(R21_DIR)/synth/1_synth.cells) cells"
+
+# Testbench on the patched RTL, at two lanes and at three
+R21_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").replace(" +seed=", ":") for a in json.load(open("$(R21_DESIGN)"))["bench"]["plusargs"]))')
+# The tests that release 2.1 adds, which must fail on release 2.0's RTL
+R21_NEW_RUNS := end_after_reset bist_busy_start
+bench-r21: $(R21_SRC)/applied
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(R21_DIR)/bench BENCH_TB=$(R21_TB) \
+		BENCH_RTL="$(R21_SOURCES)" BENCH_RUNS="$(R21_BENCH_RUNS)"
+
+bench-r21-lanes3: $(R21_SRC)/applied
+	@mkdir -p $(R21_DIR)/bench3
+	@sed -E 's/parameter int LANES = [0-9]+;/parameter int LANES = 3;/' $(R21_SRC)/rtl/bfw_pkg.sv > $(R21_DIR)/bench3/bfw_pkg.sv
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(R21_DIR)/bench3 BENCH_TB=$(R21_TB) \
+		BENCH_RTL="$(patsubst $(R21_SRC)/rtl/bfw_pkg.sv,$(R21_DIR)/bench3/bfw_pkg.sv,$(R21_SOURCES))" BENCH_RUNS="$(R21_NEW_RUNS)"
+
+# Release 2.1's new tests on release 2.0's RTL: each must fail there
+bench-r21-before: $(R21_SRC)/applied $(ECO1_SRC)/applied
+	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(R21_DIR)/bench-before BENCH_TB=$(R21_TB) \
+		BENCH_RTL="$(ECO1_SOURCES)" BENCH_RUNS="$(R21_NEW_RUNS)" > $(R21_DIR)/bench-before.log 2>&1; then \
+		cat $(R21_DIR)/bench-before.log; echo "r21: the new tests pass on release 2.0's RTL"; exit 1; \
+	fi; \
+	cat $(R21_DIR)/bench-before.log; \
+	for run in $(R21_NEW_RUNS); do \
+		grep -q "bench: $$run .*FAIL" $(R21_DIR)/bench-before.log || { echo "r21: $$run did not fail on release 2.0's RTL"; exit 1; }; \
+	done; \
+	echo "r21: every new test fails on release 2.0's RTL"
+
+# The metal-only change on release 2.0's routed layout, then the release's final stage and GDS
+R21_ECO_DIR := $(R21_DIR)/eco
+R21_BASE := $(R2_FINAL)
+.PHONY: r21-layout
+r21-layout: $(R21_ECO_DIR)/11_final.odb $(R21_ECO_DIR)/11_final.gds
+
+$(R21_ECO_DIR)/10_drt.key: r2-layout FORCE
+	$(call stage_key,$@,$(R21_BASE)/11_final.odb eco/r21/eco.py,$(GRT_ADJUSTMENTS) $(DRT_END_ITERATION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(R21_ECO_DIR)/10_drt.odb: $(R21_ECO_DIR)/10_drt.key
+	@start=$$(date +%s); \
+	RELEASE_DIR=$(R21_BASE) R21_ECO_DIR=$(R21_ECO_DIR) $(OR_STAGE_PY) -log $(R21_ECO_DIR)/10_eco.log eco/r21/eco.py; status=$$?; \
+	grep '^r21:' $(R21_ECO_DIR)/10_eco.log; \
+	echo "r21: metal-only ECO $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 -a -f $@
+
+$(R21_ECO_DIR)/11_final.key: $(R21_ECO_DIR)/10_drt.odb FORCE
+	$(call stage_key,$@,$< flow/common.tcl flow/layer_rc.tcl flow/final.tcl flow/clock_report.tcl,)
+
+$(R21_ECO_DIR)/11_final.odb: $(R21_ECO_DIR)/11_final.key
+	@start=$$(date +%s); \
+	RUN_DIR=$(R21_ECO_DIR) $(OR_STAGE) -log $(R21_ECO_DIR)/11_final.log flow/final.tcl; status=$$?; \
+	grep '^final:' $(R21_ECO_DIR)/11_final.log; \
+	echo "r21: final $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 -a -f $@
+
+# Function checks of release 2.1 as CI runs them
+.PHONY: signoff-function-r21
+signoff-function-r21: $(R21_SRC)/applied
+	$(SIGNOFF) run signoff/bfw_r21.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function-r21
