@@ -160,10 +160,12 @@ Second review
    * - S4
      - An end-of-zone toggle is forged by a reset of either domain and ends a later zone early.
      - Serious
-     - The command is a level held until the core echoes it, and the core acts on a change from 0 to 1
-       with its history bit reset to 1.
-     - ``zone_end``, ``reset_apb``
-     - Closed
+     - The command is a level held until the core echoes it, and the core acts on a change from 0 to 1.
+       A core reset sets the history bit to 1 and holds it until the APB side has taken a status
+       transfer and a configuration transfer has been captured after that (release 2.1).
+     - ``zone_end``, ``reset_apb``, ``end_after_reset``
+     - Closed with release 2.1, whose RTL passes ``end_after_reset``. Releases 1.0 to 2.0 fail it: a
+       command written up to 2 cycles before a core reset ends the next zone.
    * - S5
      - Both request and acknowledge low during a source reset reload the held bundle just as the destination
        captures it.

@@ -190,7 +190,3 @@ r2-port-timing:
 release-r2:
 	$(SIGNOFF) run signoff/bfw_r2.toml --release --out $(BUILD)/signoff/bfw_r2-release -j $(THREADS)
 
-
-# make signoff signs off release 2.0; make signoff-1x releases 1.0 and 1.1
-.PHONY: signoff
-signoff: signoff-r2

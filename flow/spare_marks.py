@@ -6,6 +6,8 @@ import odb
 from openroad import Design, Tech
 
 database, out, margin = sys.argv[1], sys.argv[2], float(sys.argv[3])
+# Mark only the clusters that hold a spare of this list, where one is given
+used = set(open(sys.argv[4]).read().split()) if len(sys.argv) > 4 else None
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
@@ -17,6 +19,9 @@ for inst in block.getInsts():
     if found:
         box = inst.getBBox()
         clusters.setdefault(found.group(1), []).append(box)
+if used is not None:
+    held = {re.match(r"(spare_[a-z]+_\d+)_", name).group(1) for name in used}
+    clusters = {name: boxes for name, boxes in clusters.items() if name in held}
 with open(out, "w") as marks:
     for name, boxes in sorted(clusters.items()):
         x0 = min(b.xMin() for b in boxes) * to_um - margin

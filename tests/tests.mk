@@ -43,13 +43,15 @@ eco1-derive: $(BUILD)/eco1/patch.json
 signoff-early: place
 	$(SIGNOFF) run signoff/bfw.toml --early $(BUILD)/flow/7_place.odb --out $(BUILD)/signoff-early
 
-# The locked files against every configuration. bfw_eco1's lock runs with its function checks.
+# The locked files against every configuration. bfw_r21's lock runs with its function checks.
 .PHONY: signoff-lock
 signoff-lock:
 	$(SIGNOFF) run signoff/bfw.toml --only lock --out $(BUILD)/signoff-lock
+	$(SIGNOFF) run signoff/bfw_eco1.toml --only lock --out $(BUILD)/signoff-lock-eco1
 	$(SIGNOFF) run signoff/bfw_r2.toml --only lock --out $(BUILD)/signoff-lock-r2
 
-# Release 2.0 has release 1.1's RTL and testbench, so bfw_eco1's function checks cover its design;
-# its own synthesis, placement with the spares, floorplan check and early sign-off stand in for
-# release 1.0's placement, which make still rebuilds
-ci: test-model test-port-timing unit unit-eco1 signoff-lock signoff-function-eco1 eco1-derive r2-check-floorplan r2-check-floorplan-bad r2-signoff-early
+# The function checks run on release 2.1's RTL and testbench, whose new tests must also fail on
+# release 2.0's RTL. Release 2.0's synthesis, placement with the spares, floorplan check and early
+# sign-off stand in for release 1.0's placement, which make still rebuilds, and release 2.1 keeps
+# release 2.0's base layers.
+ci: test-model test-port-timing unit unit-r21 signoff-lock signoff-function-r21 bench-r21-before r2-check-floorplan r2-check-floorplan-bad r2-signoff-early

@@ -96,3 +96,63 @@ $(R21_ECO_DIR)/11_final.odb: $(R21_ECO_DIR)/11_final.key
 .PHONY: signoff-function-r21
 signoff-function-r21: $(R21_SRC)/applied
 	$(SIGNOFF) run signoff/bfw_r21.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function-r21
+
+# Sign-off of release 2.1 from a clean checkout: release 2.0's flow and the ECO, the sign-off tool
+# with --record, the floorplan targets with the used spares, the project's own checks, scan shift
+# and BIST with the layout's delays, the metal density, and the hand-off views with their check.
+# Each step runs whatever the one before gave, and the target fails if any of them failed.
+R21_SIGNOFF_OUT := $(BUILD)/signoff/bfw_r21
+R21_CHECK_VARS := FINAL_DIR=$(R21_ECO_DIR) SIGNOFF_DIR=$(R21_SIGNOFF_OUT) VIEW_DIR=$(BUILD)/views-r21 \
+	CHECK_DIR=$(BUILD)/checks-r21 CHECK_SOURCES="$(R21_SOURCES)" CHECK_ODB=$(R21_ECO_DIR)/11_final.odb \
+	CHECK_NETLIST=$(R21_ECO_DIR)/11_final.v CHECK_LAYOUT=$(R21_ECO_DIR)/11_final.gds \
+	CHECK_SPEF_DIR=$(R21_SIGNOFF_OUT)/parasitics CHECK_IR_DIR=$(R21_SIGNOFF_OUT)/ir \
+	DENSITY_GDS=$(R21_ECO_DIR)/11_final.gds DENSITY_LOG=$(BUILD)/density/r21.log ECO1_VIEWS=0
+R21_CHECK_MAKE = $(MAKE) --no-print-directory $(R2_VARS) $(R21_CHECK_VARS)
+R21_STEPS := tool floorplan checks sdf density views
+.PHONY: signoff-r21 signoff-r21-own release-r21
+signoff-r21: r21-layout r21-synth $(RUN_DIR)/6_pdn.odb $(IMAGE_DIR)/r21.png
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(foreach step,$(R21_STEPS),$(BUILD)/signoff/r21-$(step).status)
+	@echo "signoff: signoff run signoff/bfw_r21.toml --record, log in $(BUILD)/signoff/bfw_r21.log"; \
+	$(SIGNOFF) run signoff/bfw_r21.toml --record --out $(R21_SIGNOFF_OUT) -j $(THREADS) > $(BUILD)/signoff/bfw_r21.log 2>&1; \
+	echo $$? > $(BUILD)/signoff/r21-tool.status; \
+	tail -40 $(BUILD)/signoff/bfw_r21.log
+	@$(MAKE) --no-print-directory signoff-r21-own
+
+# The steps of signoff-r21 after the sign-off tool, which read its parasitics and currents
+signoff-r21-own:
+	@rm -f $(foreach step,$(filter-out tool,$(R21_STEPS)),$(BUILD)/signoff/r21-$(step).status)
+	@echo "signoff: floorplan targets and spares on the release 2.1 layout"; \
+	$(OR_PY) scripts/check_floorplan.py $(R21_ECO_DIR)/11_final.odb --stage final --spares flow/r2.mk \
+		--used $(R21_ECO_DIR)/spares_used.txt --reference $(RUN_DIR)/6_pdn.odb; \
+	echo $$? > $(BUILD)/signoff/r21-floorplan.status
+	@echo "signoff: the project's own checks on the release 2.1 layout"
+	@$(R21_CHECK_MAKE) checks; echo $$? > $(BUILD)/signoff/r21-checks.status
+	@echo "signoff: scan shift and BIST with the release 2.1 layout's delays"
+	@$(R21_CHECK_MAKE) check-scan-shift-sdf check-bist-sdf; echo $$? > $(BUILD)/signoff/r21-sdf.status
+	@echo "signoff: metal density of the release 2.1 GDS"
+	@$(R21_CHECK_MAKE) check-density; echo $$? > $(BUILD)/signoff/r21-density.status
+	@echo "signoff: hand-off views of the release 2.1 layout, and their check"
+	@$(R21_CHECK_MAKE) views check-views; echo $$? > $(BUILD)/signoff/r21-views.status
+	@if grep -qv '^0$$' $(BUILD)/signoff/r21-*.status; then echo "signoff: release 2.1 failed"; exit 1; fi
+	@echo "signoff: release 2.1, every step passed"
+
+# The release run of release 2.1 in the same checkout, after make signoff
+release-r21:
+	$(SIGNOFF) run signoff/bfw_r21.toml --release --out $(BUILD)/signoff/bfw_r21-release -j $(THREADS)
+
+# The layout picture with the clusters of the used spares marked
+$(R21_DIR)/spare_marks.txt: r21-layout flow/spare_marks.py
+	@$(OR_PY) flow/spare_marks.py $(R21_ECO_DIR)/11_final.odb $@ 10 $(R21_ECO_DIR)/spares_used.txt
+$(IMAGE_DIR)/r21.png: $(R21_DIR)/spare_marks.txt flow/image.py
+	@mkdir -p $(IMAGE_DIR)
+	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(R21_ECO_DIR)/11_final.def -rd png_file=$@ -rd marks_file=$<
+
+# make signoff signs off release 2.1; make signoff-r2 release 2.0, make signoff-1x releases 1.0 and 1.1
+.PHONY: signoff
+signoff: signoff-r21
+
+# Unit tests of the count logic that release 1.1 added, on release 2.1's RTL
+.PHONY: unit-r21
+unit-r21: $(R21_SRC)/applied
+	python3 tests/unit/eco1/run_eco1.py --src $(R21_SRC)/rtl --build $(R21_DIR)/unit

@@ -100,7 +100,7 @@
  endmodule
 --- a/rtl/cdc_cfg.sv
 +++ b/rtl/cdc_cfg.sv
-@@ -13,7 +13,8 @@
+@@ -13,26 +13,30 @@
      output logic [3:0]  dst_acc_shift,
      output logic [15:0] dst_idle_timeout,
      output logic        dst_end_req,
@@ -110,7 +110,13 @@
  );
  
      localparam int WIDTH = 21;
-@@ -26,13 +27,15 @@
+ 
+     logic [WIDTH-1:0] src_bundle;
+     logic [WIDTH-1:0] dst_bundle;
++    logic             unused_taken;
+ 
+     assign src_bundle = {src_end_req, src_idle_timeout, src_acc_shift};
+ 
      cdc_bundle #(
          .WIDTH (WIDTH)
      ) u_bundle (
@@ -124,7 +130,7 @@
 +        .src_clk     (src_clk),
 +        .src_rst_n   (src_rst_n),
 +        .src_data    (src_bundle),
-+        .src_taken   (),
++        .src_taken   (unused_taken),
 +        .dst_clk     (dst_clk),
 +        .dst_rst_n   (dst_rst_n),
 +        .dst_data    (dst_bundle),
@@ -143,7 +149,15 @@
  
      // APB side
      input  logic        dst_clk,
-@@ -57,13 +58,15 @@
+@@ -38,6 +39,7 @@
+ 
+     logic [WIDTH-1:0] src_bundle;
+     logic [WIDTH-1:0] dst_bundle;
++    logic             unused_capture;
+ 
+     assign src_bundle = {
+         src_wgt_count,
+@@ -57,13 +59,15 @@
      cdc_bundle #(
          .WIDTH (WIDTH)
      ) u_bundle (
@@ -162,7 +176,7 @@
 +        .dst_rst_n   (dst_rst_n),
 +        .dst_data    (dst_bundle),
 +        .dst_valid   (dst_valid),
-+        .dst_capture ()
++        .dst_capture (unused_capture)
      );
  
      assign dst_phase = dst_bundle[2:0];
