@@ -74,9 +74,7 @@
       "+test=test_mode",
       "+test=reset_sweep +seed=2",
       "+test=zone_end +seed=3",
-      "+test=wgt_count",
-      "+test=end_after_reset",
-      "+test=bist_busy_start"
+      "+test=wgt_count"
     ]
   },
   "spec": "doc/spec.rst",

@@ -107,17 +107,43 @@ if idle_inputs != expected:
     fail(f"the pending term of BIST_BUSY reads {sorted(idle_inputs)}, not {sorted(expected)}")
 print(f"r21: BIST_BUSY's pending term is {idle_term.getName()} from {plain(idle_gate.getInst().getName())}")
 
-# Take the core reset from a core-domain register of the change, on a net with room below the
-# fanout limit
-core_reset = None
-for inst in (history, status_request, config_request, config_acknowledge, bist_start):
-    net = pin_net(inst, "RESET_B")
-    if len(loads(net)) <= FANOUT - 2:
-        core_reset = net
-        break
-if core_reset is None:
-    fail("no core reset net near the change has room for two more loads")
-print(f"r21: core reset from net {core_reset.getName()} ({len(loads(core_reset))} loads)")
+# Branches of the core reset tree: the reset pins' nets whose buffers lead back to core_rst_n
+def reset_root(net):
+    for _ in range(20):
+        source = driver(net)
+        if source is None or not source.getInst().getMaster().getName().startswith("sg13g2_buf"):
+            return net.getName()
+        net = source.getInst().findITerm("A").getNet()
+    return None
+
+
+core_resets = {}
+for inst in block.getInsts():
+    iterm = inst.findITerm("RESET_B")
+    net = iterm.getNet() if iterm is not None else None
+    if net is not None and net.getName() not in core_resets and reset_root(net) == "core_rst_n":
+        core_resets[net.getName()] = net
+if reset_root(pin_net(history, "RESET_B")) != "core_rst_n":
+    fail("the history bit's reset does not lead back to core_rst_n")
+print(f"r21: {len(core_resets)} branches of the core reset tree")
+
+
+# Take the core reset from the branch with room that passes nearest, so that the new reset wire
+# stays short
+def near_reset(inst):
+    here = center(inst)
+    best = None
+    for net in core_resets.values():
+        if len(loads(net)) >= FANOUT:
+            continue
+        reach = min(distance(here, center(iterm.getInst())) for iterm in net.getITerms())
+        if best is None or reach < best[0]:
+            best = (reach, net)
+    if best is None:
+        fail("no branch of the core reset has room")
+    print(f"r21: reset of {plain(inst.getName())} from {best[1].getName()}, {um(best[0]):.1f} um away, "
+          f"{len(loads(best[1]))} loads before")
+    return best[1]
 
 
 # Spare cells: gates with their output unconnected, flops with D on a tie
@@ -217,7 +243,7 @@ anchor = centroid([status_request, status_acknowledge, config_request, config_ac
 ack_taken = take_spare("sg13g2_sdfrbpq_1", anchor)
 end_armed = take_spare("sg13g2_sdfrbpq_1", anchor)
 for flop in (ack_taken, end_armed):
-    connect(flop, "RESET_B", core_reset)
+    connect(flop, "RESET_B", near_reset(flop))
 ack_taken_q = pin_net(ack_taken, "Q")
 end_armed_q = pin_net(end_armed, "Q")
 
@@ -298,14 +324,14 @@ def antenna_pins():
     net = None
     pin = None
     for line in open(report):
-        found = re.match(r"Net\s+(\S+)", line)
+        found = re.match(r"Net:\s*(\S+)", line)
         if found:
-            net = found.group(1)
+            net = plain(found.group(1))
             continue
-        found = re.match(r"\s+(\S+/\S+)\s+\(", line)
+        found = re.match(r"\s+Pin:\s*(\S+)", line)
         if found:
-            pin = found.group(1)
-        if "*" in line and net is not None and pin is not None and (net, pin) not in pins:
+            pin = plain(found.group(1))
+        if "VIOLATED" in line and net is not None and pin is not None and (net, pin) not in pins:
             pins.append((net, pin))
     return pins
 
