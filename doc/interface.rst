@@ -214,8 +214,10 @@ Registers
        8 ``BIST_DONE``, 9 ``BIST_FAIL``
      - 0
      - Core status as of the last status transfer. ``END_CAUSE`` of the last zone that ended, 0 until
-       the first zone after a core reset ends: 1 ``ch_last``, 2 command, 3 idle timeout. ``BIST_BUSY`` is high while a run is pending or running. A core
-       reset returns every field, and ``ZONE``, to 0.
+       the first zone after a core reset ends: 1 ``ch_last``, 2 command, 3 idle timeout.
+       ``BIST_BUSY`` is high from a run's request until it ends with ``BIST_DONE``, so a status with
+       ``PHASE`` 4 and ``BIST_DONE`` 0 has ``BIST_BUSY`` 1. A core reset returns every field, and
+       ``ZONE``, to 0.
    * - 0x010
      - ``ZONE``
      - RO

@@ -312,7 +312,9 @@ before it reloads, which takes up to two ``pclk`` edges. A reset of one domain l
        ``wgt_rd_ready`` are low during the reset and ``ch_ready`` stays low until the first
        configuration has arrived. ``wgt_avail`` stays low until the next ``ITER`` phase ends. The
        sample bus keeps running. The APB side keeps its registers and reads the core's status
-       again after the next status transfer.
+       again after the next status transfer. An end command that was not yet delivered is dropped,
+       and so can be one written before the first status transfer after the release (under
+       0.5 us). No command written before the reset ends a later zone.
    * - ``presetn``
      - Every APB register returns to its reset value, and that configuration reaches the core by the
        next transfer. It takes effect at the next zone start. ``apb_pready`` is low during the reset
@@ -329,10 +331,13 @@ reset. A configuration or end command written over APB reaches the core within 0
 write's completion.
 
 The end command is a level ``END_REQ`` in the configuration bundle. The core keeps the last received
-level in a history bit that a core reset sets to 1, acts on a received change from 0 to 1, and returns
-the history bit as ``END_ACK`` in the status bundle. The APB side clears ``END_REQ`` once it sees
-``END_ACK`` high, and accepts a new command only when both are low. A reset of either domain therefore
-never forges a command.
+level in a history bit, acts on a received change from 0 to 1, and returns the history bit as
+``END_ACK`` in the status bundle. The APB side clears ``END_REQ`` once it sees ``END_ACK`` high, and
+accepts a new command only when both are low. A core reset sets the history bit to 1 and holds it
+there until the APB side has taken a status transfer, which carries ``END_ACK`` high and so clears
+``END_REQ``, and a configuration transfer has been captured after that. An earlier configuration
+transfer can still carry ``END_REQ`` as it was before that status transfer. A reset of either domain
+therefore never forges a command.
 
 The three modes, each with its own SDC in ``constraints/``:
 
@@ -387,10 +392,18 @@ Releases
      - Change
      - Built as
    * - 1.0
-     - The block as described here without ``WGT_COUNT``. ``ID`` reads 0x42465701 and 0x018 is
-       unmapped.
+     - The block as described here without ``WGT_COUNT`` and without release 2.1's repairs. ``ID``
+       reads 0x42465701 and 0x018 is unmapped.
      - The flow of ``make`` from the RTL, at commit ``a51b2a0``
    * - 1.1
      - ``WGT_COUNT`` at 0x018 and ``ID`` version 2 (0x42465702). No port, pin, macro, clock or mode
        changes.
      - ECO ``eco1`` on the routed layout of release 1.0 (:doc:`eco1`), at commit ``c318048``
+   * - 2.0
+     - Release 1.1's function. No port, pin, macro, clock or mode changes.
+     - A new base from synthesis with spare cells (:doc:`release_2`), at commit ``a2bb9ba``
+   * - 2.1
+     - A core reset holds the end command's history bit until the handshake above, so a command
+       written before the reset never ends a later zone, and ``BIST_BUSY`` includes the cycle in
+       which a run starts. ``ID`` is unchanged. No port, pin, macro, clock or mode changes.
+     - Metal-only ECO ``r21`` on release 2.0's spare cells (:doc:`release_2_1`)
