@@ -10,7 +10,7 @@ include scripts/checks.mk
 include tests/tests.mk
 
 .PHONY: all
-all: flow
+all: r21-layout
 include eco/eco1/eco1.mk
 include scripts/density.mk
 include flow/r2.mk

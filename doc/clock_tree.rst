@@ -38,7 +38,7 @@ own, so you can rerun any stage alone once its inputs have changed.
    * - ``make eco``
      - ``eco/10_drt.odb``, then ``eco/11_final.*`` as above
      - ``flow/eco.tcl``, ``flow/final.tcl``, ``flow/gds.py``
-   * - ``make signoff``
+   * - ``make signoff-1x``
      - ``build/signoff/bfw/``
      - the sign-off tool on ``signoff/bfw.toml``
 
@@ -268,7 +268,7 @@ better than it is.
 Sign-off
 --------
 
-``make signoff`` builds everything from the checkout to the GDS and the pictures, runs the sign-off
+``make signoff-1x`` builds everything from the checkout to the GDS and the pictures, runs the sign-off
 tool on ``signoff/bfw.toml`` into ``build/signoff/bfw/`` with its log in ``build/signoff/bfw.log``,
 and then holds the final layout to the floorplan targets with ``scripts/check_floorplan.py`` and
 runs the project's own checks (``make checks``). It takes several hours. Run it in the background.

@@ -72,7 +72,7 @@ What changes
        post-route ECO's share (:doc:`spares`).
    * - Sign-off
      - ``signoff/bfw_r2.toml`` includes the locked limits and points at ``eco/eco1/design.json``,
-       release 2.0's own synthesis and layout in ``build/r2/``. ``make signoff`` builds release
+       release 2.0's own synthesis and layout in ``build/r2/``. ``make signoff-r2`` builds release
        2.0 and signs it off: the tool with ``--record``, and on the 2.0 layout every own script
        (floorplan targets with the spares, skew, insertion, macro lead, supply EM at 1.25 times,
        trunk current, TopMetal2 spacing, scan shift through all 8 chains, four-state, BIST, scan shift and

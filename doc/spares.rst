@@ -124,3 +124,14 @@ moves it off its balanced leaf, so time it with the new views.
 
 Connect a diode to the net whose rerouted wire breaks the antenna rule, and put a delay cell in
 series with the D or SCD input that misses hold.
+
+Spares in use
+-------------
+
+Release 2.1 (:doc:`release_2_1`) uses ten spares, listed by ``eco/r21/eco.py`` in
+``build/r21/eco/spares_used.txt``: the flops of ``grid_027`` and ``grid_028``, the ``mux2`` of
+``apb_046``, ``apb_049``, ``apb_050`` and ``seq_068``, the ``nor2`` and ``inv_2`` of ``grid_027``,
+and the ``a21oi`` and ``inv_2`` of ``grid_028``. The floorplan check takes that list
+(``--used``), holds those cells to being connected instead of tied, and counts only the free ones
+near the units: on release 2.1's layout, 35 ``clk_core`` and 20 ``pclk`` flops, 255 gates, 29
+delay cells and 58 diodes within 200 um of the units, still over a change of ``eco1``'s size.

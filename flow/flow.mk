@@ -205,7 +205,7 @@ include flow/views.mk
 # sign-off tool, then the floorplan targets, the project's own checks and the hand-off views, which
 # read the tool's parasitics, and the same for the layout of ECO eco1, which may run beside it
 # (make -j2 signoff-1x). Each step runs whatever the one before gave, and the target fails if any of
-# them failed. make signoff signs off release 2.0 (flow/r2.mk).
+# them failed. make signoff signs off release 2.1 (eco/r21/r21.mk).
 SIGNOFF_OUT := $(BUILD)/signoff/bfw
 RELEASE_STATUS := $(foreach step,tool floorplan checks sdf views,$(BUILD)/signoff/$(step).status)
 .PHONY: signoff-1x signoff-release

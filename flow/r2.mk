@@ -179,13 +179,13 @@ signoff-r2-own:
 	@echo "signoff: release 2.0, every step passed"
 
 # Port timing of release 1.1's and 2.0's views side by side, for the integration guide. It needs
-# both sets of views in the build (make signoff-1x and make signoff).
+# both sets of views in the build (make signoff-1x and make signoff-r2).
 .PHONY: r2-port-timing
 r2-port-timing:
 	python3 scripts/port_timing.py --label "Release 1.1" $(BUILD)/views-eco1 --label "Release 2.0" $(BUILD)/views-r2 \
 		--rst $(BUILD)/port_timing.rst
 
-# The release run of release 2.0 in the same checkout, after make signoff
+# The release run of release 2.0 in the same checkout, after make signoff-r2
 .PHONY: release-r2
 release-r2:
 	$(SIGNOFF) run signoff/bfw_r2.toml --release --out $(BUILD)/signoff/bfw_r2-release -j $(THREADS)
