@@ -282,7 +282,9 @@ foreach line $annotation {
             lappend partial $driver
         } elseif {[set bterm [[ord::get_db_block] findBTerm $driver]] ne "NULL" && [[$bterm getNet] getITermCount] == 0} {
             incr unread
-        } elseif {[string match spare_* $driver] && [set iterm [[ord::get_db_block] findITerm $driver]] ne "NULL" && [$iterm getNet] eq "NULL"} {
+        } elseif {[string match spare_* $driver] && [set iterm [[ord::get_db_block] findITerm $driver]] ne "NULL" &&
+                  ([set net [$iterm getNet]] eq "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0))} {
+            # A spare gate's output, or a spare tie cell whose only load a metal-only ECO took
             incr spare_outputs
         } else {
             error "views: $driver drives loads with no parasitics"
