@@ -319,15 +319,18 @@ covers it.
      - No spare antenna diodes, which ``eco1`` needed.
      - Serious
      - Two unconnected ``sg13g2_antennanp`` in every cluster.
-     - Release 2.1's antenna check
-     - Open until release 2.1
+     - Release 2.1's ``antenna`` check, and the ECO script's diode repair (:doc:`../runs/r21_eco`)
+     - Met for release 2.1: its route left no antenna violation, so no diode was used and all 138
+       stay free. The script's diode repair has not yet met a violation.
    * - L4
      - No spare delay cells, which ``eco1`` needed for scan hops between the two clock trees.
      - Serious
      - One ``sg13g2_dlygate4sd3_1`` in every cluster, with the dense clusters near the APB
        register file, status transfer and sequencer.
-     - Release 2.1's shift hold at the fast corner
-     - Open until release 2.1
+     - Release 2.1's shift hold at the fast corner (:doc:`../runs/r21_signoff_1`)
+     - Met for release 2.1: both new flops are ``clk_core`` spares already in the scan chains, so no
+       scan hop between the clock trees and no delay cell was needed, and scan shift passes with
+       the layout's delays at the fast corner. All 69 delay cells stay free.
    * - L5
      - The offset from global route to extraction has measured 0.133 ns pessimistic and 0.058 and
        0.092 ns optimistic, so a fixed margin is no mechanism.

@@ -219,6 +219,48 @@ by up to 0.41 ns (the latest clock-to-output of the test interface).
      - none
      - none
 
+Release 2.1
+-----------
+
+Release 2.1 (:doc:`release_2_1`) is a metal-only ECO on release 2.0's spare cells. It repairs an end
+command written just before a core reset, which ended the first zone after the reset, and
+``BIST_BUSY``, which read 0 in the first cycle of a run. It was signed off by one ``make signoff``
+on a build that started empty (``SIGNOFF PASS bfw_r21``, :doc:`../runs/r21_signoff_1`), and its
+release run passed (:doc:`../runs/release_2_1`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Ports, pins, pin order, outline, macro places, power grid, supply taps, LEF abstract
+     - As release 1.x
+     - Unchanged: held against release 2.0 by the sign-off's ``[frozen]`` check
+   * - Base layers: every cell, its place and orientation, the clock tree
+     - Release 2.0's
+     - Unchanged, held by the same check: ten spare cells are connected, none is added, moved or
+       resized
+   * - Function, registers, ``ID``
+     - Release 1.1's (0x42465702)
+     - The same registers and ``ID``. After a core reset the first status transfer returns
+       ``END_ACK`` high, so ``CTRL`` reads 1 until the handshake has brought it low again, and an
+       end command written before that transfer is dropped (:doc:`spec`, Clocks, resets and modes).
+       ``BIST_BUSY`` stays high from a run's request until ``BIST_DONE``.
+   * - GDS, netlist, parasitics, timing views
+     - ``build/views-r2/``
+     - New, from ``build/r21/eco``, written by the same ``make views`` rules into
+       ``build/views-r21/``. ``make check-views`` found the nine timing views within 1.1 ps of the
+       flat block (:doc:`../runs/r21_signoff_1`).
+   * - Port timing
+     - See the table above
+     - Within 21 ps of release 2.0's figures in the table above. ``make r21-port-timing`` writes
+       release 2.1's rows from ``build/views-r21/``: the latest clock-to-output of the channel
+       input interface moves from 4.935 to 4.956 ns and its setup from 1.270 to 1.258 ns, the
+       APB setup from 3.712 to 3.707 ns, and no other figure by more than 2 ps.
+
+Software that must tell release 2.1 from 2.0 cannot read it from ``ID``.
+
 Outline
 -------
 

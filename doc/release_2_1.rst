@@ -111,3 +111,14 @@ the ports, pins, pin order, outline, placement, base layers and clock tree to re
 database, and the top metals' wiring, and its goals allow no added, removed, resized or moved cell.
 The floorplan check takes the used spares (``--used``), which it holds to being connected instead
 of tied, and counts only the free ones near the units.
+
+Result
+------
+
+The ECO connected ten spares in six clusters and rerouted 36 nets (the sign-off tool's count),
+with no antenna violation and so no spare diode, and no delay cell (:doc:`../runs/r21_eco`). One
+``make signoff`` on a build that started empty signed it off: ``SIGNOFF PASS bfw_r21: 30
+passed``, with every own step, the views on a second run once their script took a spare tie cell
+left without a load (:doc:`../runs/r21_signoff_1`). Setup, hold, skew, power, drop and
+electromigration read as on release 2.0, at the same endpoints. The hand-off views are in
+``build/views-r21/`` (:doc:`integration`, Release 2.1).

@@ -351,3 +351,35 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,177,912
      - 47.95%
+   * - :doc:`r21_eco`
+     - ``7aa21d5`` (failed), ``0031075``
+     - Release 2.1's metal-only ECO on release 2.0's spares: ten spares connected, no cell added,
+       moved or resized
+     - +0.130 (flow's own timer, as release 2.0)
+     - 0
+     - +0.058 (flow's own timer)
+     - n/a
+     - 0 router markers, 0 antenna
+     - 1,177,912
+     - 47.95%
+   * - :doc:`r21_signoff_1`
+     - ``0031075`` (one ``make signoff`` on a build that started empty), views ``7a0001f``
+     - Release 2.0 rebuilt byte for byte, the ECO on it, ``SIGNOFF PASS bfw_r21`` (30 passed) and
+       every own step, the views on a second run
+     - +0.070
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 1,177,912
+     - 47.95%
+   * - :doc:`release_2_1`
+     - ``0031075`` (views ``7a0001f``)
+     - ``signoff run signoff/bfw_r21.toml --release`` in the same build: ``SIGNOFF PASS bfw_r21: 31 passed``
+     - +0.070
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,177,912
+     - 47.95%

@@ -1,9 +1,10 @@
 Release 2.1
 ===========
 
-Release 2.1 is commit ``0031075``: release 2.0 with the metal-only ECO of :doc:`r21_eco`. One
-``make signoff THREADS=12`` at that commit, on a build that started empty, built it and signed it
-off with ``--record`` (:doc:`r21_signoff_1`).
+Release 2.1 is commit ``7a0001f``: release 2.0 with the metal-only ECO of :doc:`r21_eco`. One
+``make signoff THREADS=12`` at ``0031075``, on a build that started empty, built it and signed it
+off with ``--record`` (:doc:`r21_signoff_1`); its views step passed on a second run with the views
+script of ``7a0001f``, the only change of a build or sign-off step between the two commits.
 
 In the same build, after the recorded run had written the ``bfw_r21`` rows of
 ``runs/signoff.csv`` and while the own steps of ``make signoff`` still ran, ``make release-r21

@@ -156,3 +156,9 @@ signoff: signoff-r21
 .PHONY: unit-r21
 unit-r21: $(R21_SRC)/applied
 	python3 tests/unit/eco1/run_eco1.py --src $(R21_SRC)/rtl --build $(R21_DIR)/unit
+
+# Port timing of release 2.1's func views, to compare with release 2.0's rows of the integration
+# guide, from build/views-r21 (make signoff)
+.PHONY: r21-port-timing
+r21-port-timing:
+	python3 scripts/port_timing.py --label "Release 2.1" $(BUILD)/views-r21 --rst $(BUILD)/port_timing_r21.rst
