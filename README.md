@@ -30,8 +30,8 @@ cell whose only load the ECO had taken. With the script of `7a0001f`, the views 
 ran again on the same layout and parasitics and passed. In the same build `make release-r21` gave
 `SIGNOFF PASS bfw_r21: 31 passed`, `record` included (`runs/release_2_1.rst`). The figures below
 come from those runs. `7a0001f` changes no flow stage or sign-off step of `0031075` but the views
-script, and `make`'s default goal is release 2.1's layout; later commits change run records and
-documents only.
+script, and `make`'s default goal is release 2.1's layout; later commits change run records,
+documents and the make target of release 2.1's port timing table only.
 
 | Target | Specification | Release 2.1 | Release 2.0 (`a2bb9ba`) | State |
 |---|---|---|---|---|
