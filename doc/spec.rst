@@ -243,8 +243,8 @@ Phases
      - The zone ends (to ``DRAIN``).
    * - 2
      - ``DRAIN``
-     - The last update is written (to ``ITER``), at most 20 cycles after the zone ends at two lanes
-       (18 at three).
+     - The last update is written (to ``ITER``). ``ITER`` starts at most 21 cycles after the zone's
+       ending edge at two lanes (19 at three).
    * - 3
      - ``ITER``
      - The last weight is written (to ``IDLE``).

@@ -53,7 +53,7 @@ documents and the make target of release 2.1's port timing table only.
 | Supply electromigration at 1.25 times | under 50% of each DC limit | 21.3% worst wire (Metal1), 7.0% worst via (TopVia2) | 21.3% worst wire (Metal1), 7.0% worst via (TopVia2) | met |
 | Clock trunk current, C x V x f at 1.32 V and 140 MHz | double width, under 50% of each DC limit | every wire at double width, 8.7% worst (one Via1 cut) | 8.7% | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | no pair closer | met |
-| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | SCAN | all pass, 8 chains of 1,002 to 1,003 flops | met |
+| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | 8,022 scan flops on 8 chains of 1,002 to 1,003; four-state run from an unknown start on the netlist: every control output known, `ID` reads 0x42465702; scan shift and BIST with the layout's delays pass at the slow and fast corners | all pass, 8 chains of 1,002 to 1,003 flops | met |
 | Synthesized cells | 64,000 or fewer (planned about 32,000) | 59,840 in the reference synthesis of the patched RTL; the layout keeps release 2.0's netlist | 56,434 | met, over plan |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 98.95%; 30 of 30 and 16 of 20 | 99.6% and 98.9%; 30 of 30 and 16 of 20 | met |
 | ECO size | no cell added, removed, resized or moved; 100 nets rerouted or fewer (`signoff/bfw_r21.toml`) | 0 cells; 36 nets; 10 spare cells connected | n/a | met |
