@@ -10,8 +10,9 @@ include scripts/checks.mk
 include tests/tests.mk
 
 .PHONY: all
-all: r21-layout
+all: r22-layout
 include eco/eco1/eco1.mk
 include scripts/density.mk
 include flow/r2.mk
 include eco/r21/r21.mk
+include eco/r22/r22.mk

@@ -47,10 +47,13 @@ First review
        with the reset default while APB reads back the programmed value. The mirror case leaves stale
        status on the APB side.
      - Serious
-     - Both bundles are re-sent without end, and ``ch_ready`` stays low after a core reset until the
-       first configuration has arrived.
-     - ``reset_core``, ``reset_apb``
-     - Closed
+     - Both bundles are re-sent without end, and after a core reset ``ch_ready`` and ``CFG_VALID``
+       stay low until the core has captured a configuration bundle loaded after the release, the
+       second capture after the reset (release 2.2).
+     - ``reset_core``, ``reset_apb``, ``cfg_after_reset``
+     - Closed with release 2.2, whose RTL passes ``cfg_after_reset``. Release 2.1's RTL fails it (``make
+       bench-r22-before``), and releases 1.0 to 2.0 take the configuration after a reset the same way:
+       a ``CFG`` written during a core reset, or just before it, is not in force for the first zone.
    * - R5
      - For a cross-polarized block-diagonal matrix the largest-diagonal column lies in the weaker block,
        and every step stays there.

@@ -630,9 +630,10 @@ its clock after the pin rises. You must hold each for its minimum length.
      - 8 ``clk_core`` cycles (57.2 ns at 140 MHz)
      - Abandons any zone, iterate phase, BIST run or weight read, and drops their responses.
        ``ch_ready`` and ``wgt_rd_ready`` are low during the reset, and ``ch_ready`` stays low until
-       the first configuration has crossed from APB (within 0.6 us). ``wgt_avail`` stays low until
-       the next iterate phase ends. The sample bus keeps running, and the APB registers keep their
-       values.
+       a configuration loaded after the release has crossed from APB (within 0.6 us). ``wgt_avail``
+       stays low until the next iterate phase ends. The sample bus keeps running, and the APB
+       registers keep their values, so a ``CFG`` written while the core is held in reset is in force
+       for the first zone.
    * - ``presetn``
      - 4 ``pclk`` cycles (80 ns at 50 MHz)
      - Returns every APB register to its reset value, which reaches the core by the next transfer

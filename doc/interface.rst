@@ -92,10 +92,10 @@ Channel input (``clk_core``)
      - 128
      - Antenna ``k``: I at bits ``32k+15`` to ``32k``, Q at bits ``32k+31`` to ``32k+16``, signed.
 
-``ch_ready`` is high exactly when a configuration has been received since the last core reset,
-the skid buffer has room, and the phase is ``ACCUM``, or ``IDLE`` with no BIST run pending. After a
-core reset the first configuration arrives, and ``ch_ready`` rises, within 0.6 us, counted from the
-later release where ``presetn`` is also held. ``wgt_avail`` and
+``ch_ready`` is high exactly when the core holds a configuration that the APB side loaded after the
+last core reset's release, the skid buffer has room, and the phase is ``ACCUM``, or ``IDLE`` with no
+BIST run pending. After a core reset that configuration arrives, and ``ch_ready`` rises, within
+0.6 us, counted from the later release where ``presetn`` is also held. ``wgt_avail`` and
 ``wgt_rd_ready`` fall within 6 ``clk_core`` cycles of a rising edge of ``mbist_en``. At full rate it accepts one vector
 every 5 cycles at two lanes. The sender may hold ``ch_valid`` and its data for any time, and must not
 change them until they are accepted.
@@ -215,6 +215,8 @@ Registers
      - 0
      - Core status as of the last status transfer. ``END_CAUSE`` of the last zone that ended, 0 until
        the first zone after a core reset ends: 1 ``ch_last``, 2 command, 3 idle timeout.
+       ``CFG_VALID`` is high once the core holds a configuration loaded after its last reset, the
+       configuration that ``ch_ready`` waits for.
        ``BIST_BUSY`` is high from a run's request until it ends with ``BIST_DONE``, so a status with
        ``PHASE`` 4 and ``BIST_DONE`` 0 has ``BIST_BUSY`` 1. A core reset returns every field, and
        ``ZONE``, to 0.

@@ -309,8 +309,9 @@ before it reloads, which takes up to two ``pclk`` edges. A reset of one domain l
    * - ``rst_core_n``
      - Every core register with a reset returns to its reset value. A zone, iterate phase, BIST run or
        precoder read in progress is abandoned, with its responses dropped. ``ch_ready`` and
-       ``wgt_rd_ready`` are low during the reset and ``ch_ready`` stays low until the first
-       configuration has arrived. ``wgt_avail`` stays low until the next ``ITER`` phase ends. The
+       ``wgt_rd_ready`` are low during the reset, and ``ch_ready`` stays low until the core has
+       captured a configuration that the APB side loaded after the release. A configuration written
+       before the release, during the reset included, is the one in force for the first zone. ``wgt_avail`` stays low until the next ``ITER`` phase ends. The
        sample bus keeps running. The APB side keeps its registers and reads the core's status
        again after the next status transfer. An end command that was not yet delivered is dropped,
        and so can be one written before the first status transfer after the release (under
@@ -327,7 +328,9 @@ when its request and the synchronized acknowledge are both low, through a load r
 reset to 0, so the held bundle never changes while the source is in reset or while the destination
 may still capture it. The destination captures the held bundle when the synchronized request is high
 and its acknowledge is low. Only the request, acknowledge, load and the destination's valid flag are
-reset. A configuration or end command written over APB reaches the core within 0.5 us of the
+reset. While the core is in reset the configuration's source holds a bundle loaded at or before the
+reset's start, and the core captures it first after the release, so the core takes the configuration
+as current only from the second capture after a core reset, whose bundle was loaded after the release. A configuration or end command written over APB reaches the core within 0.5 us of the
 write's completion.
 
 The end command is a level ``END_REQ`` in the configuration bundle. The core keeps the last received
@@ -392,8 +395,8 @@ Releases
      - Change
      - Built as
    * - 1.0
-     - The block as described here without ``WGT_COUNT`` and without release 2.1's repairs. ``ID``
-       reads 0x42465701 and 0x018 is unmapped.
+     - The block as described here without ``WGT_COUNT`` and without the repairs of releases 2.1
+       and 2.2. ``ID`` reads 0x42465701 and 0x018 is unmapped.
      - The flow of ``make`` from the RTL, at commit ``a51b2a0``
    * - 1.1
      - ``WGT_COUNT`` at 0x018 and ``ID`` version 2 (0x42465702). No port, pin, macro, clock or mode
@@ -407,3 +410,9 @@ Releases
        written before the reset never ends a later zone, and ``BIST_BUSY`` includes the cycle in
        which a run starts. ``ID`` is unchanged. No port, pin, macro, clock or mode changes.
      - Metal-only ECO ``r21`` on release 2.0's spare cells (:doc:`release_2_1`)
+   * - 2.2
+     - After a core reset ``ch_ready`` and ``CFG_VALID`` wait for a configuration loaded after the
+       release, so a ``CFG`` written during the reset is in force for the first zone. ``ID`` is
+       unchanged. No port, pin, macro, clock or mode changes.
+     - Metal-only ECO ``r22`` on release 2.1's layout and release 2.0's spare cells
+       (:doc:`release_2_2`)

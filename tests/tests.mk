@@ -43,15 +43,16 @@ eco1-derive: $(BUILD)/eco1/patch.json
 signoff-early: place
 	$(SIGNOFF) run signoff/bfw.toml --early $(BUILD)/flow/7_place.odb --out $(BUILD)/signoff-early
 
-# The locked files against every configuration. bfw_r21's lock runs with its function checks.
+# The locked files against every configuration. bfw_r22's lock runs with its function checks.
 .PHONY: signoff-lock
 signoff-lock:
 	$(SIGNOFF) run signoff/bfw.toml --only lock --out $(BUILD)/signoff-lock
 	$(SIGNOFF) run signoff/bfw_eco1.toml --only lock --out $(BUILD)/signoff-lock-eco1
 	$(SIGNOFF) run signoff/bfw_r2.toml --only lock --out $(BUILD)/signoff-lock-r2
+	$(SIGNOFF) run signoff/bfw_r21.toml --only lock --out $(BUILD)/signoff-lock-r21
 
-# The function checks run on release 2.1's RTL and testbench, whose new tests must also fail on
-# release 2.0's RTL. Release 2.0's synthesis, placement with the spares, floorplan check and early
-# sign-off stand in for release 1.0's placement, which make still rebuilds, and release 2.1 keeps
-# release 2.0's base layers.
-ci: test-model test-port-timing unit unit-r21 signoff-lock signoff-function-r21 bench-r21-before r2-check-floorplan r2-check-floorplan-bad r2-signoff-early
+# The function checks run on release 2.2's RTL and testbench, whose new test must also fail on
+# release 2.1's RTL. Release 2.0's synthesis, placement with the spares, floorplan check and early
+# sign-off stand in for release 1.0's placement, which make still rebuilds, and releases 2.1 and
+# 2.2 keep release 2.0's base layers.
+ci: test-model test-port-timing unit unit-r22 signoff-lock signoff-function-r22 bench-r22-before r2-check-floorplan r2-check-floorplan-bad r2-signoff-early
