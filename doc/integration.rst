@@ -261,6 +261,48 @@ release run passed (:doc:`../runs/release_2_1`).
 
 Software that must tell release 2.1 from 2.0 cannot read it from ``ID``.
 
+Release 2.2
+-----------
+
+Release 2.2 (:doc:`release_2_2`) is a metal-only ECO on release 2.1's layout. After a core reset,
+``ch_ready`` and ``CFG_VALID`` wait for a configuration that the APB side loaded after the release,
+so a ``CFG`` written while the core is held in reset is in force for the first zone. It was signed
+off by ``make signoff`` in the development build (``SIGNOFF PASS bfw_r22``,
+:doc:`../runs/r22_signoff_1`), and its release run passed (:doc:`../runs/release_2_2`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - Ports, pins, pin order, outline, macro places, power grid, supply taps, LEF abstract
+     - As release 1.x
+     - Unchanged: held against release 2.0 by the sign-off's ``[frozen]`` check
+   * - Base layers: every cell, its place and orientation, the clock tree
+     - Release 2.0's, ten spare cells connected
+     - Unchanged, held by the same check: one more spare cell is connected, none is added, moved
+       or resized
+   * - Function, registers, ``ID``
+     - Release 1.1's registers and ``ID`` (0x42465702)
+     - The same registers and ``ID``. ``ch_ready`` rises after a core reset once the second
+       configuration transfer has arrived, 170 to 213 ns after the release in the testbench's
+       trials and within the 0.6 us of :doc:`interface`, and ``CFG_VALID`` rises with it.
+   * - GDS, netlist, parasitics, timing views
+     - ``build/views-r21/``
+     - New, from ``build/r22/eco``, written by the same ``make views`` rules into
+       ``build/views-r22/``. ``make check-views`` found the nine timing views within 1.1 ps of the
+       flat block (:doc:`../runs/r22_signoff_1`).
+   * - Port timing
+     - Release 2.0's figures in the table above, within 21 ps
+     - ``make r22-port-timing`` writes release 2.2's rows from ``build/views-r22/``. Against
+       release 2.1 only the channel input interface moves: its latest clock-to-output from 4.956 to
+       4.997 ns, its earliest from 1.315 to 1.350 ns, and its setup from 1.258 to 1.253 ns. The
+       latest ``ch_ready`` path, from ``phase[1]``, sees 4 fF more on the output net of one of its
+       gates, a net that the ECO did not reroute. Every other figure is unchanged.
+
+Software that must tell release 2.2 from 2.1 cannot read it from ``ID``.
+
 Outline
 -------
 

@@ -83,3 +83,14 @@ rebuilds it:
 the ports, pins, pin order, outline, placement, base layers and clock tree to release 2.0's final
 database, and the top metals' wiring, and its goals allow no added, removed, resized or moved cell
 and count the nets rerouted since release 2.0.
+
+Result
+------
+
+The ECO connected the ``mux2`` of cluster ``apb_045`` and rerouted 8 nets, 40 since release 2.0 by
+the sign-off tool's count, with no routing or antenna violation (:doc:`../runs/r22_eco`). ``make
+signoff`` in the development build gave ``SIGNOFF PASS bfw_r22: 30 passed`` and passed every own
+step (:doc:`../runs/r22_signoff_1`). Setup, hold, skew, power, drop and electromigration read as on
+release 2.1, at the same endpoints. The two rewired registers have 5.063 and 5.140 ns of setup
+slack at the slow corner and 0.314 and 0.299 ns of hold slack at the fast corner (``make
+r22-paths``). The hand-off views are in ``build/views-r22/`` (:doc:`integration`, Release 2.2).

@@ -51,10 +51,10 @@ currents of ``build/signoff/bfw_eco1``, the patched RTL for the four-state run, 
 these variables reach a sub-make through the environment and win over its defaults.
 ``make signoff-eco1-own`` adds the floorplan targets, the runs with the layout's delays and the views.
 
-``make signoff-r21-own`` does the same for release 2.1 (:doc:`release_2_1`), with
-``build/r21/eco/11_final.{odb,v,gds}``, the parasitics and currents of ``build/signoff/bfw_r21``,
-``build/checks-r21/`` and ``build/views-r21/``, and ``make signoff`` runs it after the tool.
-``make signoff-r2-own`` does it for release 2.0.
+``make signoff-r22-own`` does the same for release 2.2 (:doc:`release_2_2`), with
+``build/r22/eco/11_final.{odb,v,gds}``, the parasitics and currents of ``build/signoff/bfw_r22``,
+``build/checks-r22/`` and ``build/views-r22/``, and ``make signoff`` runs it after the tool.
+``make signoff-r21-own`` does it for release 2.1 and ``make signoff-r2-own`` for release 2.0.
 
 ``make check-density`` measures the metal density of a GDS (``DENSITY_GDS``, by default the
 release's) over the block and in the kit's density windows, and fails on a window or layer above a

@@ -128,10 +128,11 @@ series with the D or SCD input that misses hold.
 Spares in use
 -------------
 
-Release 2.1 (:doc:`release_2_1`) uses ten spares, listed by ``eco/r21/eco.py`` in
-``build/r21/eco/spares_used.txt``: the flops of ``grid_027`` and ``grid_028``, the ``mux2`` of
-``apb_046``, ``apb_049``, ``apb_050`` and ``seq_068``, the ``nor2`` and ``inv_2`` of ``grid_027``,
-and the ``a21oi`` and ``inv_2`` of ``grid_028``. The floorplan check takes that list
+Releases 2.1 and 2.2 use eleven spares, listed by their ECO scripts in
+``build/r22/eco/spares_used.txt``. Release 2.1 (:doc:`release_2_1`) took the flops of ``grid_027``
+and ``grid_028``, the ``mux2`` of ``apb_046``, ``apb_049``, ``apb_050`` and ``seq_068``, the ``nor2``
+and ``inv_2`` of ``grid_027``, and the ``a21oi`` and ``inv_2`` of ``grid_028``. Release 2.2
+(:doc:`release_2_2`) took the ``mux2`` of ``apb_045``. The floorplan check takes that list
 (``--used``), holds those cells to being connected instead of tied, and counts only the free ones
-near the units: on release 2.1's layout, 35 ``clk_core`` and 20 ``pclk`` flops, 255 gates, 29
+near the units: on release 2.2's layout, 35 ``clk_core`` and 20 ``pclk`` flops, 254 gates, 29
 delay cells and 58 diodes within 200 um of the units, still over a change of ``eco1``'s size.

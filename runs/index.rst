@@ -383,3 +383,34 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,177,912
      - 47.95%
+   * - :doc:`r22_eco`
+     - ``1df66aa``
+     - Release 2.2's metal-only ECO on release 2.1's layout: one spare ``mux2`` connected, no cell
+       added, moved or resized
+     - +0.130 (flow's own timer, as release 2.1)
+     - 0
+     - +0.058 (flow's own timer)
+     - n/a
+     - 0 router markers, 0 antenna
+     - 1,177,912
+     - 47.95%
+   * - :doc:`r22_signoff_1`
+     - ``1df66aa`` (``make signoff`` in the development build)
+     - ``SIGNOFF PASS bfw_r22`` (30 passed) and every own step
+     - +0.070
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 1,177,912
+     - 47.95%
+   * - :doc:`release_2_2`
+     - ``1df66aa``
+     - ``signoff run signoff/bfw_r22.toml --release`` in the same build: ``SIGNOFF PASS bfw_r22: 31 passed``
+     - +0.070
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,177,912
+     - 47.95%

@@ -71,3 +71,21 @@ bfw_r21,setup_slack_ns,0.070175
 bfw_r21,synth_cells,59840
 bfw_r21,timed_endpoints,64513
 bfw_r21,wire_length_um,5.49016e+06
+bfw_r22,bench_cycles,21697
+bfw_r22,bench_iterate_end_ns,148550
+bfw_r22,bench_iterate_start_ns,37320.5
+bfw_r22,bench_vector_interval_cycles,4.992
+bfw_r22,bench_weights_done_cycles,15573
+bfw_r22,cell_area_um2,1.17791e+06
+bfw_r22,core_area_um2,5.25391e+06
+bfw_r22,die_area_um2,5.45533e+06
+bfw_r22,excepted_endpoints,768
+bfw_r22,exceptions,15
+bfw_r22,hold_slack_ns,0.041913
+bfw_r22,max_delays_ns,27.142
+bfw_r22,period_ns,7.142
+bfw_r22,power_mw,100.355
+bfw_r22,setup_slack_ns,0.070175
+bfw_r22,synth_cells,56248
+bfw_r22,timed_endpoints,64513
+bfw_r22,wire_length_um,5.49049e+06

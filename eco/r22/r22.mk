@@ -158,6 +158,13 @@ signoff: signoff-r22
 unit-r22: $(R22_SRC)/applied
 	python3 tests/unit/eco1/run_eco1.py --src $(R22_SRC)/rtl --build $(R22_DIR)/unit
 
+# Timing of the paths that the ECO rewired, on the sign-off tool's parasitics (make signoff)
+.PHONY: r22-paths
+r22-paths:
+	@mkdir -p $(R22_DIR)/paths
+	RUN_DIR=$(R22_ECO_DIR) R22_SPEF_DIR=$(R22_SIGNOFF_OUT)/parasitics $(OR_RUN) -log $(R22_DIR)/paths/paths.log eco/r22/paths.tcl > /dev/null
+	@grep -E '^(Startpoint|Endpoint|Path Type|Corner|Scene| *-?[0-9.]+ +slack)' $(R22_DIR)/paths/paths.log
+
 # Port timing of release 2.2's func views, to compare with release 2.0's rows of the integration
 # guide, from build/views-r22 (make signoff)
 .PHONY: r22-port-timing

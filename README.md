@@ -9,62 +9,74 @@ the start vector has a component along it and the eigenvalues are well apart (`d
 Power iteration). The block is hardened flat in IHP SG13G2 at 140 MHz as the
 level `bfw`, with 14 SRAM macros.
 
-![Release 2.1 layout with the clusters of its used spare cells marked](runs/img/r21.png)
+![Release 2.2 layout with the clusters of its used spare cells marked](runs/img/r22.png)
 
 ## Status
 
-Release 2.1 is release 2.0 with two repairs of its function, made by a metal-only ECO on release
-2.0's spare cells (`doc/release_2_1.rst`): an end command written 0 to 2 cycles before a core reset
-no longer ends the first zone after the reset, and `BIST_BUSY` no longer reads 0 in the first
-cycle of a BIST run. Ten spare cells were connected and 36 nets rerouted; no cell was added,
-removed, moved or resized, so the chip keeps release 2.0's base layers.
+Release 2.2 is release 2.1 with one more repair of its function, made by a metal-only ECO on
+release 2.1's layout (`doc/release_2_2.rst`): after a core reset, `ch_ready` and `CFG_VALID` wait
+for a configuration that the APB side loaded after the release, so a `CFG` written during the
+reset, or just before it, is in force for the first zone. One more spare cell was connected and 8
+nets rerouted; no cell was added, removed, moved or resized, so the chip keeps release 2.0's base
+layers. `ID` is unchanged (0x42465702). Release 2.2 is commit `1df66aa`.
 
-Release 2.1 is commit `7a0001f`. One `make signoff THREADS=12` at `0031075`, on a build that
-started empty, with only the README and the Makefile's default goal changed in the checkout,
-built release 2.0 again (its final database byte for byte as before), made the ECO, and ran every
-step (`runs/r21_signoff_1.rst`): `SIGNOFF PASS bfw_r21: 30 passed` with `lock` passing against
-the locked release and `frozen` against release 2.0's final database, the floorplan targets with
-the used spares, every own script, scan shift and BIST with the layout's delays at the slow and
-fast corners, and `check-density` passed. The views step failed: the script stopped at a spare tie
-cell whose only load the ECO had taken. With the script of `7a0001f`, the views and `check-views`
-ran again on the same layout and parasitics and passed. In the same build `make release-r21` gave
-`SIGNOFF PASS bfw_r21: 31 passed`, `record` included (`runs/release_2_1.rst`). The figures below
-come from those runs. `7a0001f` changes no flow stage or sign-off step of `0031075` but the views
-script, and `make`'s default goal is release 2.1's layout; later commits change run records,
-documents and the make target of release 2.1's port timing table only.
+Release 2.2's figures come from one `make signoff THREADS=12` at `1df66aa` in the development
+build (`runs/r22_signoff_1.rst`). Before it, `make r22-layout` in that build ran release 2.0's two
+timing ECO rounds again, because a new checkout's file dates remade the extraction they read. Their
+database came out byte for byte as before, so release 2.1's ECO kept its key and its signed-off
+database, and release 2.2's ECO ran on it (`runs/r22_eco.rst`). The sign-off gave `SIGNOFF PASS
+bfw_r22: 30 passed`, with `lock` passing against the locked release and `frozen` against release
+2.0's final database, and the floorplan targets with the used spares, every own script, scan
+shift and BIST with the layout's delays at the slow and fast corners, `check-density`, and the
+views with `check-views` passed. In the same build `make release-r22` gave `SIGNOFF PASS
+bfw_r22: 31 passed`, `record` included (`runs/release_2_2.rst`). Release 2.2 has not been rebuilt
+from an empty build. Later commits add run records, documents and the `r22-paths` timing report
+only.
 
-| Target | Specification | Release 2.1 | Release 2.0 (`a2bb9ba`) | State |
+| Target | Specification | Release 2.2 | Release 2.1 (`7a0001f`) | State |
 |---|---|---|---|---|
 | Setup slack, slow corner, every mode | 0 ns or more | +0.070 ns | +0.070 ns | met |
 | Hold slack, every corner and mode | 0 ns or more | +0.042 ns (`func`, fast) | +0.042 ns | met |
 | Slew, capacitance, fanout | Liberty's and 8 | no pin over | no pin over | met |
 | Clock slew | 150 ps at the typical corner | 71.5 ps worst | 71.5 ps | met |
-| LVS, routing, antenna | clean | clean, no spare diode needed | clean | met |
+| LVS, routing, antenna | clean | clean | clean, no spare diode needed | met |
 | DRC | no marker | 0 (density not checked by the tool) | 0 | met |
 | Vector interval at full rate | 5 cycles or fewer | 4.992 cycles (bench `workload`) | 4.992 | met |
 | Last vector to all weights valid | 22,400 cycles (160 us) or fewer | 15,573 cycles (bench `workload`) | 15,573 | met |
-| Iterate phase for 256 slots | 16,000 cycles or fewer | 15,551 cycles (unit test `tb_pi_engine`, whose RTL release 2.1 does not change) | 15,551 | met |
-| clk_core skew over every sink | 0.6 ns or less | 0.595 ns slow, 0.359 typical, 0.227 fast | 0.595, 0.359, 0.227 ns | met, 5 ps under at the slow corner |
-| clk_core insertion delay | 3.0 ns or less | 2.778 ns | 2.777 ns | met |
+| Iterate phase for 256 slots | 16,000 cycles or fewer | 15,551 cycles (unit test `tb_pi_engine`, whose RTL releases 2.1 and 2.2 do not change) | 15,551 | met |
+| clk_core skew over every sink | 0.6 ns or less | 0.595 ns slow, 0.359 typical, 0.227 fast | 0.595 ns slow, 0.359 typical, 0.227 fast | met, 5 ps under at the slow corner |
+| clk_core insertion delay | 3.0 ns or less | 2.778 ns | 2.778 ns | met |
 | Macro clock pins ahead of the register mean | 0.2 ns or less | 0.174 ns | 0.174 ns | met |
 | Die area | 5,455,400 um2 or less | 5,455,335 um2 | 5,455,335 um2 | met |
-| Utilization of the final layout | 48% or less | 47.95%, the same cells | 47.95% with the spares | met |
+| Utilization of the final layout | 48% or less | 47.95%, the same cells | 47.95% | met |
 | Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.462% worst rail (VSS) at 100.4 mW | 0.462% at 100.4 mW | met |
 | Supply electromigration at 1.25 times | under 50% of each DC limit | 21.3% worst wire (Metal1), 7.0% worst via (TopVia2) | 21.3% worst wire (Metal1), 7.0% worst via (TopVia2) | met |
 | Clock trunk current, C x V x f at 1.32 V and 140 MHz | double width, under 50% of each DC limit | every wire at double width, 8.7% worst (one Via1 cut) | 8.7% | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no pair closer | no pair closer | met |
-| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | 8,022 scan flops on 8 chains of 1,002 to 1,003; four-state run from an unknown start on the netlist: every control output known, `ID` reads 0x42465702; scan shift and BIST with the layout's delays pass at the slow and fast corners | all pass, 8 chains of 1,002 to 1,003 flops | met |
-| Synthesized cells | 64,000 or fewer (planned about 32,000) | 59,840 in the reference synthesis of the patched RTL; the layout keeps release 2.0's netlist | 56,434 | met, over plan |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 98.95%; 30 of 30 and 16 of 20 | 99.6% and 98.9%; 30 of 30 and 16 of 20 | met |
-| ECO size | no cell added, removed, resized or moved; 100 nets rerouted or fewer (`signoff/bfw_r21.toml`) | 0 cells; 36 nets; 10 spare cells connected | n/a | met |
-| Spare cells | a change of eco1's size near the units, every register near a cluster | 1,190 of 1,200 left; within 200 um of the units 35 `clk_core` and 20 `pclk` flops, 255 gates, 29 delay cells and 58 diodes against 33, 16, 200, 6 and 4; every register within 494 um (limit 500) | 69 clusters, 1,200 cells | met |
-| Setup at global route | -0.10 ns or better | release 2.0's | -0.020 ns | met |
-| Post-route timing ECO | 250 cell changes or fewer | release 2.0's | 354 cell changes, 706 nets, in two rounds | missed after three attempts |
+| Scan shift, four-state, BIST on the final netlist | every chain, no unknown control output, BIST passes | 8,022 scan flops on 8 chains of 1,002 to 1,003; four-state run from an unknown start on the netlist: every control output known, `ID` reads 0x42465702; scan shift and BIST with the layout's delays pass at the slow and fast corners | 8,022 scan flops on 8 chains of 1,002 to 1,003; four-state run on the netlist: every control output known, `ID` reads 0x42465702; scan shift and BIST with the layout's delays pass at the slow and fast corners | met |
+| Synthesized cells | 64,000 or fewer (planned about 32,000) | 56,248 in the reference synthesis of the patched RTL; the layout keeps release 2.0's netlist | 59,840 in its reference synthesis | met, over plan |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 98.95%; 30 of 30 and 16 of 20 | 99.6% and 98.95%; 30 of 30 and 16 of 20 | met |
+| ECO size | no cell added, removed, resized or moved; 100 nets rerouted or fewer since release 2.0 (`signoff/bfw_r22.toml`) | 0 cells; 40 nets since release 2.0; 11 spare cells connected, 1 of them by release 2.2 | 0 cells; 36 nets; 10 spare cells | met |
+| Spare cells | a change of eco1's size near the units, every register near a cluster | 1,189 of 1,200 left; within 200 um of the units 35 `clk_core` and 20 `pclk` flops, 254 gates, 29 delay cells and 58 diodes against 33, 16, 200, 6 and 4; every register within 494 um (limit 500) | 1,190 of 1,200 left; within 200 um of the units 35 `clk_core` and 20 `pclk` flops, 255 gates, 29 delay cells and 58 diodes | met |
+| Setup at global route | -0.10 ns or better | release 2.0's (-0.020 ns) | release 2.0's | met |
+| Post-route timing ECO | 250 cell changes or fewer | release 2.0's (354 cell changes, 706 nets, in two rounds) | release 2.0's | missed after three attempts |
 
 The reference synthesis is what the equivalence check compares the ECO's netlist with. Its count
-moves by thousands of cells with one-gate changes of the RTL, because technology mapping runs once
-over the flattened block: the same RTL without `bist_start` in the `BIST_BUSY` term gave 58,675
-cells in a trial, and release 2.0's RTL 56,426 (without buffers and ties).
+moves by thousands of cells with small changes of the RTL, because technology mapping runs once
+over the flattened block: release 2.0's RTL gave 56,434 cells, release 2.1's 59,840 and release
+2.2's 56,248.
+
+### Release 2.1
+
+Release 2.1 is commit `7a0001f`: release 2.0 with two repairs of its function, made by a
+metal-only ECO on release 2.0's spare cells (`doc/release_2_1.rst`). An end command written 0 to 2
+cycles before a core reset no longer ends the first zone after the reset, and `BIST_BUSY` no
+longer reads 0 in the first cycle of a BIST run. One `make signoff THREADS=12` at `0031075`, on a
+build that started empty, built release 2.0 again byte for byte, made the ECO and gave `SIGNOFF
+PASS bfw_r21: 30 passed` with every own step, the views on a second run with the views script of
+`7a0001f` (`runs/r21_signoff_1.rst`), and `make release-r21` gave `SIGNOFF PASS bfw_r21: 31
+passed` (`runs/release_2_1.rst`). Release 2.2's build makes its layout, and its ECO script
+`eco/r21/eco.py` stays in the build.
 
 ### Release 2.0
 
@@ -73,7 +85,7 @@ synthesis with 1,200 spare cells in 69 clusters for metal-only ECOs, inside rele
 pins, macro places and power grid (`doc/release_2.rst`, `doc/spares.rst`). It was signed off by
 one `make signoff THREADS=12` from a clean checkout of `a2bb9ba` (`runs/r2_signoff_1.rst`,
 `SIGNOFF PASS bfw_r2: 30 passed`) and its release run (`runs/release_2_0.rst`, 31 passed). At
-this commit `make signoff-r2` signs it off again; release 2.1's build makes its layout.
+this commit `make signoff-r2` signs it off again; release 2.2's build makes its layout.
 
 The spare count comes from the headroom that release 2.0's own placement and global route left
 under the 48% limit, less the timing ECO's share (`runs/r2_spares.rst`). Booth-encoded
@@ -88,14 +100,14 @@ macro output load that the first left (`runs/r2_eco2.rst`).
 The cell count is 76% over the planned 32,000, mostly in the exact 16x16 multipliers of the array
 and the loader and banks of the power-iteration engine (`runs/size_study.rst`).
 
-### Releases 1.0 and 1.1, and the scripts that release 2.1 does not need
+### Releases 1.0 and 1.1, and the scripts that release 2.2 does not need
 
 Releases 1.0 (`a51b2a0`, `runs/release_1.rst`) and 1.1 (`c318048`, `runs/release_1_1.rst`) were
 signed off from clean checkouts of those commits. Release 1.1 adds the read-only register
 `WGT_COUNT` at 0x018 and version 2 in `ID`, built as ECO `eco1` on the routed layout of release 1.0
 (`doc/eco1.rst`, `runs/signoff_8.rst`: `SIGNOFF PASS bfw_eco1: 30 passed` and `SIGNOFF PASS bfw:
-28 passed`). Release 2.1 keeps `eco1`'s RTL and testbench patches, `eco/eco1/rtl.patch` and
-`eco/eco1/tb.patch`, and its unit tests (`make unit-r21`). These files stay in the tree but
+28 passed`). Release 2.2 keeps `eco1`'s RTL and testbench patches, `eco/eco1/rtl.patch` and
+`eco/eco1/tb.patch`, and its unit tests (`make unit-r22`). These files stay in the tree but
 neither `make`, `make signoff` nor `make ci` runs them:
 
 | Files | What they make | Commit at which they run |
@@ -103,6 +115,7 @@ neither `make`, `make signoff` nor `make ci` runs them:
 | `eco/eco1/derive.py`, `eco/eco1/read_patch.sv`, `eco/eco1/eco.py`, the `eco1` rules of `eco/eco1/eco1.mk`, `signoff/bfw_eco1.toml` (its lock runs in CI) | Release 1.1's ECO on release 1.0's layout, and its sign-off | `c318048` (`make signoff`), and `84af7c2` (`make eco eco1`, byte for byte as at `c318048`) |
 | Release 1.0's flow after its power grid (`make eco`, `make signoff-1x`, `signoff/bfw.toml`) | Release 1.0's layout and timing ECO, and its sign-off | `a51b2a0` (`make signoff`), `c318048`, and `84af7c2` as above |
 | `make signoff-r2`, `signoff/bfw_r2.toml` | Release 2.0's sign-off | `a2bb9ba` (`make signoff`) |
+| `make signoff-r21`, `make release-r21`, `make signoff-function-r21`, `make bench-r21`, `make bench-r21-lanes3`, `make bench-r21-before`, `make unit-r21`, `make r21-port-timing`, `signoff/bfw_r21.toml` (its lock runs in CI) | Release 2.1's sign-off, its release run, its testbench runs and port timing table | `0031075` (`make signoff`), `7a0001f` (views, `make release-r21`) |
 
 Release 1.0's power-grid stage stays in the build: the floorplan check compares macro places,
 die and core with it. At `84af7c2` a clean checkout rebuilt both layouts of release 1.x with `make
@@ -116,26 +129,33 @@ files came out byte for byte as before, and scan shift and BIST with SDF passed 
 
 Open items:
 
-- The post-route timing ECO of release 2.0, which release 2.1 keeps, makes 354 cell changes
+- The post-route timing ECO of release 2.0, which releases 2.1 and 2.2 keep, makes 354 cell changes
   against the target of 250, after three closure attempts aimed at setup (Booth multipliers, a
   tighter leaf balance, and buffering in the global-route repair, which met the global-route
   target). The remaining size is slew repair at the macro inputs' hold delay cells, and a
   pre-route slew target at those pins would be the next attempt.
 - The skew is 0.595 ns at the slow corner against the 0.6 ns limit, and release 2.0's tree stage
   takes 13 minutes against 9 for release 1.0.
-- The ECO script's spare-diode repair has not met a violation: release 2.1's first route left
+- Release 2.1's ECO script's spare-diode repair has not met a violation: its first route left
   none (`runs/r21_eco.rst`). Its report parser was mended after the failed first attempt and has
-  read only the empty report since.
-- Release 2.1 keeps `ID` at 0x42465702, so software cannot tell it from release 2.0.
+  read only the empty report since. Release 2.2's script has no diode repair and stops on an
+  antenna violation; its route left none.
+- Releases 2.1 and 2.2 keep `ID` at 0x42465702, so software cannot tell them from release 2.0.
+- Release 2.2 was signed off in the development build; unlike releases 2.0 and 2.1 it has not
+  been rebuilt from an empty build.
+- `cfg_after_reset` runs at one seed and does not check `CFG_VALID`'s new timing, a `CFG` write
+  after the release but before `ch_ready` rises, or `presetn` held with the core reset. It checks
+  the new `ACC_SHIFT` through the saturation count, not the covariances.
 - The flow's known weakness, as in release 1.0: setup reads worse at global route than on the
   sign-off extraction by a margin that changes from run to run, so the post-route ECO stays.
-- Release 2.1's ECO stage takes 39 minutes, most of it the detailed router's pass over the whole
-  block for 33 nets.
-- The GDS and the extractions that the timing ECO rounds read are remade by file date, and the
-  extraction carries its date, so a `build/` copied from another checkout reruns the ECO once. A
-  clean checkout is not affected.
+- Each metal-only ECO stage takes about 39 minutes (2,315 s for release 2.1, 2,361 s for 2.2),
+  most of it the detailed router's pass over the whole block for a few nets.
+- The GDS and the extractions that release 2.0's timing ECO rounds read are remade by file date,
+  and the extraction carries its date, so a `build/` kept from an earlier checkout reruns those
+  rounds once, about 37 minutes, with the same databases (`runs/r22_eco.rst`). A clean checkout is
+  not affected.
 - Four control mutants survive and cannot be seen at the ports (`runs/eco1_2.rst`).
-- The `rtl` check rests on random cycles for 11 of 31,026 compare points in release 2.1 (multiplier
+- The `rtl` check rests on random cycles for 9 of 31,026 compare points in release 2.2 (multiplier
   products), and leaves out 128 outputs, among them `wgt_rsp_data`, that are unknown in the RTL's
   random cycles.
 - Unchecked by the tool and the own scripts: the tool's DRC does not check density (measured by
@@ -148,20 +168,20 @@ Open items:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the port timing table's test on damaged views, unit tests of the release and of the count logic on release 2.1's RTL, the sign-off tool's lock against every configuration, design, bench, coverage and mutants of release 2.1's patched design, release 2.1's new tests on release 2.0's RTL (each must fail), release 2.0's synthesis and placement with its spare cells, the floorplan and spare check with its planted faults, and the early sign-off run of release 2.0. `.ci/run` in a fresh clone of `9ea23ca` with an empty `HOME` passed in 27 minutes, on a machine that was running release 2.1's views beside it. |
+| `make ci` | The test command: model tests, the port timing table's test on damaged views, unit tests of the release and of the count logic on release 2.2's RTL, the sign-off tool's lock against every configuration, design, bench, coverage and mutants of release 2.2's patched design, release 2.2's new test on release 2.1's RTL (it must fail), release 2.0's synthesis and placement with its spare cells, the floorplan and spare check with its planted faults, and the early sign-off run of release 2.0. `.ci/run` in a fresh clone of `1df66aa` with an empty `HOME` passed in 27 minutes, on a machine that was running release 2.2's sign-off beside it. |
 | `make place` | Synthesis, floorplan, macros, pins, scan replacement, power grid and placement into `build/flow/`. |
 | `make bench` | Every testbench run on the RTL with Verilator (`LANES=3` for the three-lane build). |
 | `make test-bist-fault` | BIST on macro models with a fault in each of the 14 macros. |
 | `make eco` | The routed layout, the sign-off tool's parasitics of it, and the timing ECO into `build/flow/eco/`, the delivered layout. |
 | `make views` | The hand-off views of the release 1.0 layout into `build/views/` and of the ECO layout into `build/views-eco1/` (`doc/integration.rst`), and `make check-views` compares the timing views with the block. |
 | `make eco1` | ECO `eco1` (release 1.1): the patch applied to a copy in `build/eco1/src/`, its synthesis, the change derived from the two netlists, and the ECO on the release's routed database into `build/eco1/11_final.{odb,def,v,gds}` (`doc/eco1.rst`). |
-| `make` | Release 2.1's layout: release 2.0's flow in `build/r2/` and the metal-only ECO into `build/r21/eco/11_final.{odb,def,v,gds}` (`make r21-layout`). |
-| `make signoff` | Release 2.1 from a clean checkout: release 2.0's whole flow in `build/r2/` (synthesis of the patched RTL, placement with the spare cells, tree, routing, the timing ECO into `build/r2/eco/` and its second round into `build/r2/eco2/`), the ECO into `build/r21/eco/`, then `signoff run signoff/bfw_r21.toml --record`, the floorplan targets with the used spares, the project's own scripts, scan shift and BIST with the layout's delays, `check-density`, and the views with `check-views` into `build/views-r21/` (`doc/release_2_1.rst`). The layout stages run at 12 threads whatever THREADS says, since they repeat byte for byte only at one count; THREADS sets the rest. |
-| `make release-r21` | `signoff run signoff/bfw_r21.toml --release` on the same build, after `make signoff`. |
-| `make r21-src`, `make r21-synth` | Release 2.1's patched RTL and testbench in `build/r21/src/`, and its synthesis, the reference of the ECO's equivalence check. |
-| `make bench-r21`, `make bench-r21-lanes3`, `make bench-r21-before`, `make unit-r21` | The patched testbench on release 2.1's RTL (its two new tests alone at three lanes), the two new tests on release 2.0's RTL, which must fail, and the count logic's unit tests. |
+| `make` | Release 2.2's layout: release 2.0's flow in `build/r2/`, release 2.1's metal-only ECO into `build/r21/eco/` and release 2.2's into `build/r22/eco/11_final.{odb,def,v,gds}` (`make r22-layout`). |
+| `make signoff` | Release 2.2 from a clean checkout: release 2.0's whole flow in `build/r2/` (synthesis of the patched RTL, placement with the spare cells, tree, routing, the timing ECO into `build/r2/eco/` and its second round into `build/r2/eco2/`), release 2.1's ECO into `build/r21/eco/` and release 2.2's into `build/r22/eco/`, then `signoff run signoff/bfw_r22.toml --record`, the floorplan targets with the used spares, the project's own scripts, scan shift and BIST with the layout's delays, `check-density`, and the views with `check-views` into `build/views-r22/` (`doc/release_2_2.rst`). The layout stages run at 12 threads whatever THREADS says, since they repeat byte for byte only at one count; THREADS sets the rest. |
+| `make release-r22` | `signoff run signoff/bfw_r22.toml --release` on the same build, after `make signoff`. |
+| `make r22-src`, `make r22-synth` | Release 2.2's patched RTL and testbench in `build/r22/src/`, and its synthesis, the reference of the ECO's equivalence check (`make r21-src`, `make r21-synth` for release 2.1). |
+| `make bench-r22`, `make bench-r22-lanes3`, `make bench-r22-before`, `make unit-r22` | The patched testbench on release 2.2's RTL (its new test alone at three lanes), the new test on release 2.1's RTL, which must fail, and the count logic's unit tests. |
 | `make signoff-r2` | Release 2.0: the same steps on `build/r2/eco2/` with `signoff/bfw_r2.toml`, views into `build/views-r2/`. |
-| `make r21-port-timing` | Release 2.1's port timing table from `build/views-r21/` (`doc/integration.rst`, Release 2.1). |
+| `make r22-port-timing` | Release 2.2's port timing table from `build/views-r22/` (`doc/integration.rst`, Release 2.2). |
 | `make r2-port-timing` | The port timing of release 1.1's and 2.0's `func` views side by side (`doc/integration.rst`), from `build/views-eco1/` and `build/views-r2/`. |
 | `make release-r2` | `signoff run signoff/bfw_r2.toml --release` on the same build, after `make signoff-r2`. |
 | `make r2-STAGE` | One flow stage of release 2.0 (`r2-synth`, `r2-place`, `r2-grt`, ...), and `make r2-check-floorplan` the floorplan and spare targets on its placed database. |
@@ -185,7 +205,7 @@ SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform fr
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, floorplan, clock tree, flow, integration notes, own scripts, design review, ECO eco1, release 2.0 and its spare cells, release 2.1 |
+| `doc/` | Specification, interface, floorplan, clock tree, flow, integration notes, own scripts, design review, ECO eco1, release 2.0 and its spare cells, releases 2.1 and 2.2 |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/` | Self-checking top-level testbench |
