@@ -7,32 +7,25 @@ cell, fill cell and clock tree sink stays where release 2.0 put it, so the chip 
 below Metal1. Ports, pins, macros, clocks, modes, the outline, the power grid and ``ID`` do not
 change.
 
-The fault
----------
+What changes
+------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Fault
-     - Cause
-     - Repair
-   * - The first zone after a core reset can latch an ``ACC_SHIFT`` and ``IDLE_TIMEOUT`` older than
-       ``CFG``, which reads back the new value. A ``CFG`` written while the core is held in reset
-       is never in force for that zone, and one written up to 3 ``clk_core`` cycles before the reset
-       is missed in some alignments of the two clocks.
-     - While the core is in reset its acknowledge stays low, so the configuration's source keeps its
-       request high with a bundle loaded at or before the reset's start. After the release the core
-       captures that bundle, raises ``cfg_valid`` and then ``ch_ready``. The bundle with the current
-       ``CFG`` follows one handshake later, about 20 cycles, and a zone that starts in between
-       latches the old fields.
-     - ``chan_if`` takes the configuration as current only from the second capture after a core
-       reset, whose bundle the source loaded after the release. ``ch_ready`` and the status bit
-       ``CFG_VALID`` wait for it, and still rise within 0.6 us of the release.
-
-The status crossing holds a bundle across a ``presetn`` reset in the same way, and the APB side
-captures it first after the release. The status registers are specified to lag by one transfer
-counted from the release (:doc:`interface`, Registers), which allows that, so the status crossing
-is unchanged.
+   * - Case
+     - Releases 1.0 to 2.1
+     - Release 2.2
+   * - ``CFG`` written while the core is held in reset, or up to 3 ``clk_core`` cycles before the
+       reset
+     - The first zone after the release can latch the older ``ACC_SHIFT`` and ``IDLE_TIMEOUT``
+       while ``CFG`` reads back the new value: always for a write during the reset, in some clock
+       alignments for one just before it.
+     - The first zone runs with the written ``CFG``.
+   * - ``ch_ready`` and ``CFG_VALID`` after a core reset
+     - Rise at the first configuration transfer captured after the release.
+     - Rise at the second, the first whose bundle was loaded after the release, still within
+       0.6 us of the release (:doc:`spec`, Clocks, resets and modes).
 
 The change
 ----------
