@@ -168,7 +168,7 @@ Open items:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the port timing table's test on damaged views, unit tests of the release and of the count logic on release 2.2's RTL, the sign-off tool's lock against every configuration, design, bench, coverage and mutants of release 2.2's patched design, release 2.2's new test on release 2.1's RTL (it must fail), release 2.0's synthesis and placement with its spare cells, the floorplan and spare check with its planted faults, and the early sign-off run of release 2.0. `.ci/run` in a fresh clone of `1df66aa` with an empty `HOME` passed in 27 minutes, on a machine that was running release 2.2's sign-off beside it. |
+| `make ci` | The test command: model tests, the port timing table's test on damaged views, unit tests of the release and of the count logic on release 2.2's RTL, the sign-off tool's lock against every configuration, design, bench, coverage and mutants of release 2.2's patched design, release 2.2's new test on release 2.1's RTL (it must fail), release 2.0's synthesis and placement with its spare cells, the floorplan and spare check with its planted faults, and the early sign-off run of release 2.0. `.ci/run` in a fresh clone of `cdb11ab` with an empty `HOME` passed in 25 minutes, and in one of `1df66aa` in 27 minutes beside release 2.2's sign-off. |
 | `make place` | Synthesis, floorplan, macros, pins, scan replacement, power grid and placement into `build/flow/`. |
 | `make bench` | Every testbench run on the RTL with Verilator (`LANES=3` for the three-lane build). |
 | `make test-bist-fault` | BIST on macro models with a fault in each of the 14 macros. |
