@@ -50,9 +50,11 @@ signoff-lock:
 	$(SIGNOFF) run signoff/bfw_eco1.toml --only lock --out $(BUILD)/signoff-lock-eco1
 	$(SIGNOFF) run signoff/bfw_r2.toml --only lock --out $(BUILD)/signoff-lock-r2
 	$(SIGNOFF) run signoff/bfw_r21.toml --only lock --out $(BUILD)/signoff-lock-r21
+	$(SIGNOFF) run signoff/bfw_r23.toml --only lock --out $(BUILD)/signoff-lock-r23
 
-# The function checks run on release 2.2's RTL and testbench, whose new test must also fail on
-# release 2.1's RTL. Release 2.0's synthesis, placement with the spares, floorplan check and early
-# sign-off stand in for release 1.0's placement, which make still rebuilds, and releases 2.1 and
-# 2.2 keep release 2.0's base layers.
-ci: test-model test-port-timing unit unit-r22 signoff-lock signoff-function-r22 bench-r22-before r2-check-floorplan r2-check-floorplan-bad r2-signoff-early
+# The function checks run on release 2.2's RTL and testbench, which release 2.3 keeps, and the new
+# test of release 2.2 must also fail on release 2.1's RTL. Release 2.0's synthesis, placement with
+# the spares, floorplan check and early sign-off stand in for release 1.0's placement, which make
+# still rebuilds; releases 2.1 to 2.3 are ECOs on release 2.0's layout. The macro-edge DRC check
+# must fail on two macros back to back and pass on them at release 2.3's gap.
+ci: test-model test-port-timing unit unit-r22 signoff-lock signoff-function-r22 bench-r22-before r2-check-floorplan r2-check-floorplan-bad r2-signoff-early check-macro-drc-bad

@@ -148,10 +148,6 @@ $(IMAGE_DIR)/r22.png: $(R22_DIR)/spare_marks.txt flow/image.py
 	@mkdir -p $(IMAGE_DIR)
 	$(KLAYOUT) -zz -r flow/image.py -rd def_file=$(R22_ECO_DIR)/11_final.def -rd png_file=$@ -rd marks_file=$<
 
-# make signoff signs off release 2.2; make signoff-r21 release 2.1, make signoff-r2 release 2.0, make
-# signoff-1x releases 1.0 and 1.1
-.PHONY: signoff
-signoff: signoff-r22
 
 # Unit tests of the count logic that release 1.1 added, on release 2.2's RTL
 .PHONY: unit-r22
