@@ -60,25 +60,27 @@ signoff-r23: r23-layout r22-synth $(RUN_DIR)/6_pdn.odb $(IMAGE_DIR)/r23.png
 	tail -40 $(BUILD)/signoff/bfw_r23.log
 	@$(MAKE) --no-print-directory signoff-r23-own
 
-# The steps of signoff-r23 after the sign-off tool, which read its parasitics and currents
+# The steps of signoff-r23 after the sign-off tool, which read its parasitics and currents. Each
+# is also a target of its own (make r23-own-STEP), so that a step can run beside another.
+R23_OWN_macro_drc = $(MAKE) --no-print-directory check-macro-drc-r23
+R23_OWN_floorplan = $(OR_PY) scripts/check_floorplan.py $(R23_ECO_DIR)/11_final.odb --stage final --spares flow/r2.mk \
+	--used $(R23_ECO_DIR)/spares_used.txt --reference $(RUN_DIR)/6_pdn.odb
+R23_OWN_checks = $(R23_CHECK_MAKE) checks
+R23_OWN_sdf = $(R23_CHECK_MAKE) check-scan-shift-sdf check-bist-sdf
+R23_OWN_density = $(R23_CHECK_MAKE) check-density
+R23_OWN_views = $(R23_CHECK_MAKE) views check-views
+R23_OWN_STEPS := macro_drc floorplan checks sdf density views
+.PHONY: $(foreach step,$(R23_OWN_STEPS),r23-own-$(step))
+$(foreach step,$(R23_OWN_STEPS),r23-own-$(step)): r23-own-%:
+	@mkdir -p $(BUILD)/signoff
+	@echo "signoff: release 2.3 step $*"; $(R23_OWN_$*); echo $$? > $(BUILD)/signoff/r23-$*.status
+
 signoff-r23-own:
-	@rm -f $(foreach step,$(filter-out tool,$(R23_STEPS)),$(BUILD)/signoff/r23-$(step).status)
-	@echo "signoff: the kit's DRC decks along the macro edges of the release 2.3 GDS"
-	@$(MAKE) --no-print-directory check-macro-drc-r23; echo $$? > $(BUILD)/signoff/r23-macro_drc.status
-	@echo "signoff: floorplan targets and spares on the release 2.3 layout"; \
-	$(OR_PY) scripts/check_floorplan.py $(R23_ECO_DIR)/11_final.odb --stage final --spares flow/r2.mk \
-		--used $(R23_ECO_DIR)/spares_used.txt --reference $(RUN_DIR)/6_pdn.odb; \
-	echo $$? > $(BUILD)/signoff/r23-floorplan.status
-	@echo "signoff: the project's own checks on the release 2.3 layout"
-	@$(R23_CHECK_MAKE) checks; echo $$? > $(BUILD)/signoff/r23-checks.status
-	@echo "signoff: scan shift and BIST with the release 2.3 layout's delays"
-	@$(R23_CHECK_MAKE) check-scan-shift-sdf check-bist-sdf; echo $$? > $(BUILD)/signoff/r23-sdf.status
-	@echo "signoff: metal density of the release 2.3 GDS"
-	@$(R23_CHECK_MAKE) check-density; echo $$? > $(BUILD)/signoff/r23-density.status
-	@echo "signoff: hand-off views of the release 2.3 layout, and their check"
-	@$(R23_CHECK_MAKE) views check-views; echo $$? > $(BUILD)/signoff/r23-views.status
-	@for step in $(R23_STEPS); do echo "signoff: release 2.3 step $$step exit $$(cat $(BUILD)/signoff/r23-$$step.status)"; done
-	@if grep -qv '^0$$' $(BUILD)/signoff/r23-*.status; then echo "signoff: release 2.3 failed"; exit 1; fi
+	@rm -f $(foreach step,$(R23_OWN_STEPS),$(BUILD)/signoff/r23-$(step).status)
+	@for step in $(R23_OWN_STEPS); do $(MAKE) --no-print-directory r23-own-$$step; done
+	@for step in $(R23_STEPS); do echo "signoff: release 2.3 step $$step exit $$(cat $(BUILD)/signoff/r23-$$step.status 2>/dev/null || echo missing)"; done
+	@for step in $(R23_STEPS); do test "$$(cat $(BUILD)/signoff/r23-$$step.status 2>/dev/null)" = 0 || \
+		{ echo "signoff: release 2.3 failed"; exit 1; }; done
 	@echo "signoff: release 2.3, every step passed"
 
 # The release run of release 2.3 in the same checkout, after make signoff
