@@ -303,6 +303,47 @@ off by ``make signoff`` in the development build (``SIGNOFF PASS bfw_r22``,
 
 Software that must tell release 2.2 from 2.1 cannot read it from ``ID``.
 
+Release 2.3
+-----------
+
+Release 2.3 (:doc:`release_2_3`) is release 2.2's function on release 2.2's layout with four
+covariance macros moved 2.1 um north, so that no two macros meet edge to edge and the kit's rules
+NW.b and M2.b hold where they met. Its sign-off reads ``SIGNOFF OPEN bfw_r23``: every check of the
+tool passed but the ECO targets that the moved macros miss (:doc:`../runs/r23_signoff_1`), so it
+is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - Ports, pins, pin order, outline, power grid, supply taps
+     - As release 1.x
+     - Unchanged: held against release 2.0 by the sign-off's ``[frozen]`` check
+   * - Macro places
+     - As release 1.x
+     - Banks 1 and 7 of ``u_cov_store`` at y = 1,681.80 um and banks 3 and 9 at 1,327.86 um, each
+       2.1 um north of release 2.2's place; the other ten as before. Their Metal5 straps and the
+       grid above are unchanged.
+   * - Base layers: every cell, its place and orientation, the clock tree
+     - Release 2.0's, eleven spare cells connected
+     - The four macros' masks move; no standard cell is added, moved or resized, and no further spare
+       cell is connected
+   * - Function, registers, ``ID``
+     - Release 2.2's (0x42465702)
+     - Unchanged: the same netlist
+   * - GDS, netlist, parasitics, timing views
+     - ``build/views-r22/``
+     - New, from ``build/r23/eco``, written by the same ``make views`` rules into
+       ``build/views-r23/``. ``make check-views`` found the nine timing views within 1.1 ps of the
+       flat block (:doc:`../runs/r23_signoff_1`). Their port timing (``scripts/port_timing.py`` on
+       ``build/views-r23/``) has release 2.2's channel input figures, and no other figure moves by
+       more than 5 ps against release 2.0's rows in the table above. The LEF abstract is written
+       anew there and was not compared with release 2.2's
+
+Software that must tell release 2.3 from 2.2 cannot read it from ``ID``.
+
 Outline
 -------
 

@@ -51,10 +51,16 @@ currents of ``build/signoff/bfw_eco1``, the patched RTL for the four-state run, 
 these variables reach a sub-make through the environment and win over its defaults.
 ``make signoff-eco1-own`` adds the floorplan targets, the runs with the layout's delays and the views.
 
-``make signoff-r22-own`` does the same for release 2.2 (:doc:`release_2_2`), with
-``build/r22/eco/11_final.{odb,v,gds}``, the parasitics and currents of ``build/signoff/bfw_r22``,
-``build/checks-r22/`` and ``build/views-r22/``, and ``make signoff`` runs it after the tool.
-``make signoff-r21-own`` does it for release 2.1 and ``make signoff-r2-own`` for release 2.0.
+``make signoff-r23-own`` does the same for release 2.3 (:doc:`release_2_3`), with
+``build/r23/eco/11_final.{odb,v,gds}``, the parasitics and currents of ``build/signoff/bfw_r23``,
+``build/checks-r23/`` and ``build/views-r23/``, and the macro-edge check first; ``make signoff``
+runs it after the tool. ``make signoff-r22-own`` does it for release 2.2, ``make signoff-r21-own``
+for release 2.1 and ``make signoff-r2-own`` for release 2.0.
+
+``make check-macro-drc`` runs the kit's DRC decks along every macro edge of a GDS
+(``MACRO_DRC_GDS``), where the sign-off tool does not look (Macro edges, below);
+``make check-macro-drc-r23`` runs it on release 2.3's GDS and ``make check-macro-drc-r22`` on
+release 2.2's, and ``make check-macro-drc-bad`` holds it to two macros built back to back.
 
 ``make check-density`` measures the metal density of a GDS (``DENSITY_GDS``, by default the
 release's) over the block and in the kit's density windows, and fails on a window or layer above a
@@ -256,8 +262,39 @@ Planted faults
 The faults are made by ``tests/cases/checks/damage_layout.py``, ``damage_currents.py`` and
 ``damage_netlist.py`` and by the make fragment, each on a copy in ``build/checks/bad/``.
 
+Macro edges
+-----------
+
+The sign-off tool's ``drc`` takes the kit's SRAM macros as black boxes: it checks the design's
+metal against their outlines, but not the layers inside one macro against those inside its
+neighbour, and it passed release 2.2, whose covariance macros met back to back and broke NW.b and
+M2.b there (:doc:`release_2_3`). ``scripts/check_macro_drc.py`` cuts a window out of the GDS
+around each edge of each macro: a band of 3 um on either side of the edge, and 25 um of the layout
+beyond the band, so that the latch-up rules, which look 20 um, see the layout as it stands. Two
+facing edges less than 6 um apart share one window. On each window it runs the kit's
+``run_drc.py`` (``ihp-sg13g2.drc`` with the extra rules of ``sg13g2_maximal.drc``, flat, without
+the density rules, which only the whole die can judge, at ``MACRO_DRC_THREADS`` threads and
+``MACRO_DRC_JOBS`` windows at a time) and reads the merged marker database.
+
+A marker that touches a band fails the check. A marker beyond the band lies at the window's own
+cut and is counted and printed apart. Each macro master is also run alone, unturned at the
+origin, in the same bands taken into its own frame; a marker of the design that is one of those,
+in the same place in the macro, is the kit's layout's own and is printed apart without failing the
+check; :doc:`../runs/r23_eco` gives those of release 2.2 and 2.3. A window whose decks did not run to their end, whose extra rules did not run,
+or whose markers lie outside the window's top cell or are of a kind the script cannot read fails
+the check.
+
+``make check-macro-drc-bad`` builds two covariance macros from the kit's layout as the floorplan
+stacks them (``tests/cases/macro_drc/make_layouts.py``): back to back with no gap, where the check
+must fail on NW.b and M2.b, and at release 2.3's gap of 2.1 um, where it must pass, each on a
+100 um stretch of the meeting edges. ``make ci`` runs it.
+
 Limits of the checks
 --------------------
+
+* The macro-edge check reads 3 um on either side of a macro edge. A rule that spans further
+  across an edge (the TopMetal spacing rules, the latch-up distances) is judged only where it
+  lands within the band, and the inside of a macro, deeper than 3 um, is the kit's.
 
 * The clock tree and trunk checks time the functional mode only. Shift and BIST use the same tree.
 * The electromigration check takes the sign-off run's currents as they are, so it is only as good as

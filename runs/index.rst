@@ -414,3 +414,26 @@ the standard-cell area without fill. The record of each run is linked from its n
      - 0
      - 1,177,912
      - 47.95%
+   * - :doc:`r23_eco`
+     - ``63f55ee`` (a build that started empty)
+     - Release 2.3's macro gap ECO on release 2.2's layout: 4 macros moved 2.1 um north, 733 nets
+       rerouted, no cell added, removed or resized; release 2.2's macro edges 16 NW.b and 4,136 M2.b
+       markers, release 2.3's none
+     - +0.127 (flow's own timer; release 2.2 +0.130)
+     - 0
+     - +0.058 (flow's own timer)
+     - n/a
+     - 0 router markers, 0 antenna
+     - 1,177,912
+     - 47.95%
+   * - :doc:`r23_signoff_1`
+     - ``8c9bce5`` (the steps of ``make signoff`` one by one)
+     - ``SIGNOFF OPEN bfw_r23`` (28 passed; open: frozen, goals, as listed); own steps passed but
+       the floorplan check (moved macros, 77.9 um channels)
+     - +0.067
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 1,177,912
+     - 47.95%

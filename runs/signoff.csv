@@ -89,3 +89,21 @@ bfw_r22,setup_slack_ns,0.070175
 bfw_r22,synth_cells,56248
 bfw_r22,timed_endpoints,64513
 bfw_r22,wire_length_um,5.49049e+06
+bfw_r23,bench_cycles,21697
+bfw_r23,bench_iterate_end_ns,148550
+bfw_r23,bench_iterate_start_ns,37320.5
+bfw_r23,bench_vector_interval_cycles,4.992
+bfw_r23,bench_weights_done_cycles,15573
+bfw_r23,cell_area_um2,1.17791e+06
+bfw_r23,core_area_um2,5.25391e+06
+bfw_r23,die_area_um2,5.45533e+06
+bfw_r23,excepted_endpoints,768
+bfw_r23,exceptions,15
+bfw_r23,hold_slack_ns,0.041913
+bfw_r23,max_delays_ns,27.142
+bfw_r23,period_ns,7.142
+bfw_r23,power_mw,100.356
+bfw_r23,setup_slack_ns,0.066704
+bfw_r23,synth_cells,56248
+bfw_r23,timed_endpoints,64513
+bfw_r23,wire_length_um,5.48967e+06
