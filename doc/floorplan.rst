@@ -135,12 +135,13 @@ therefore faces south and the MX macro below it faces north, so the two pin edge
 meet across an 80 um channel that holds the read-capture registers and the BIST collars and
 opens onto the spine. The weight macros face north, towards their logic and the weight port.
 
-Up to release 2.2 each pair's MX macro stood on the next pair's R0 macro, edge to edge. The kit's
-SRAM layout carries NWell and Metal2 to that edge, so the two broke NW.b and M2.b where they met.
-Release 2.3 (:doc:`release_2_3`) moves banks 1, 3, 7 and 9 north by 2.1 um, into their own
-channel's halo: the macros of one column stand 2.1 um apart where pairs meet, and the channels of
-the two upper pairs in each column are 77.9 um wide. A new floorplan would leave that gap from the
-start.
+The kit's SRAM layout carries NWell and Metal2 to the macro's edge away from its pins, so two
+macros that meet there break NW.b and M2.b. The placement above, which release 2.0's floorplan
+script makes and releases 2.0 to 2.2 keep, has each pair's MX macro on the next pair's R0 macro,
+edge to edge. In release 2.3 (:doc:`release_2_3`) banks 1, 3, 7 and 9 stand 2.1 um further north,
+in their own channel's halo: the macros of one column stand 2.1 um apart where pairs meet, and the
+channels of the two upper pairs in each column are 77.9 um wide. A new floorplan would leave that
+gap from the start.
 Below the columns a band of 300 um is kept free of macros for the sample bus, whose pins and
 pipeline stages lie inside it.
 

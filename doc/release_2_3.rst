@@ -7,19 +7,20 @@ database: no cell is added, removed or resized, the netlist and ``ID`` do not ch
 pins, the outline, clocks, modes and the power grid stay as they were. Unlike releases 2.1 and
 2.2 it changes the base layers under the four macros, so it does not keep release 2.0's masks.
 
-Why
----
+Release 2.2's macro edges
+-------------------------
 
-The floorplan (:doc:`floorplan`) stacks each covariance column as three facing pairs, and each
-pair's MX macro met the next pair's R0 macro edge to edge, at y = 1,679.70 and 1,325.76 um in both
-columns. At that edge, the one away from the pins, the kit's SRAM layout carries NWell to within
-5 nm and Metal2 to within 30 nm of its outline, so two macros that meet there break the kit's rules
-NW.b (NWell space or notch, same net, 0.62 um) and M2.b (Metal2 space or notch, 0.21 um). The
-sign-off tool's ``drc`` takes the kit's macros as black boxes ("drc: black boxes, not checked
-inside: the two SRAM macros") and passed releases 2.0 to 2.2. The kit's decks on windows cut out of
-the GDS along the macro edges show the faults: ``make check-macro-drc-r22``
-(:doc:`signoff_scripts`, Macro edges) finds 16 NW.b and 4,136 M2.b markers, every one on the four
-lines where two macros meet (:doc:`../runs/r23_eco`).
+In the floorplan of releases 2.0 to 2.2 (:doc:`floorplan`), each covariance column stands as three
+facing pairs, and each pair's MX macro meets the next pair's R0 macro edge to edge, at y =
+1,679.70 and 1,325.76 um in both columns. At that edge, the one away from the pins, the kit's SRAM
+layout carries NWell to within 5 nm and Metal2 to within 30 nm of its outline, so two macros that
+meet there break the kit's rules NW.b (NWell space or notch, same net, 0.62 um) and M2.b (Metal2
+space or notch, 0.21 um). The sign-off tool's ``drc`` takes the kit's macros as black boxes
+("black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist,
+RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)") and passes those layouts. The kit's decks on windows
+cut out of the GDS along the macro edges show the faults: ``make
+check-macro-drc-r22`` (:doc:`signoff_scripts`, Macro edges) finds 16 NW.b and 4,136 M2.b markers,
+every one on the four lines where two macros meet (:doc:`../runs/r23_eco`).
 
 What changes
 ------------

@@ -267,8 +267,8 @@ Macro edges
 
 The sign-off tool's ``drc`` takes the kit's SRAM macros as black boxes: it checks the design's
 metal against their outlines, but not the layers inside one macro against those inside its
-neighbour, and it passed release 2.2, whose covariance macros met back to back and broke NW.b and
-M2.b there (:doc:`release_2_3`). ``scripts/check_macro_drc.py`` cuts a window out of the GDS
+neighbour, so it passes release 2.2's layout, whose covariance macros meet back to back and break
+NW.b and M2.b there (:doc:`release_2_3`). ``scripts/check_macro_drc.py`` cuts a window out of the GDS
 around each edge of each macro: a band of 3 um on either side of the edge, and 25 um of the layout
 beyond the band, so that the latch-up rules, which look 20 um, see the layout as it stands. Two
 facing edges less than 6 um apart share one window. On each window it runs the kit's

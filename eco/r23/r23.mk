@@ -1,5 +1,5 @@
 # Release 2.3 of bfw: release 2.2's function on release 2.2's layout, with a gap between the
-# covariance macros that stood back to back
+# covariance macros that meet back to back in release 2.2
 
 R23_DIR := $(BUILD)/r23
 R23_ECO_DIR := $(R23_DIR)/eco

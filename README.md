@@ -13,8 +13,8 @@ level `bfw`, with 14 SRAM macros.
 
 ## Status
 
-Release 2.3 is release 2.2 with a gap of 2.1 um between the covariance macros that stood back to
-back (`doc/release_2_3.rst`). Release 2.2's floorplan stacks each covariance column's pairs so
+Release 2.3 is release 2.2 with a gap of 2.1 um between the covariance macros that meet back to
+back in release 2.2 (`doc/release_2_3.rst`). Release 2.2's floorplan stacks each covariance column's pairs so
 that two macros meet edge to edge at y = 1,325.76 and 1,679.70 um, where the kit's SRAM layout
 carries NWell and Metal2 to its outline: the kit's DRC decks find 16 NW.b and 4,136 M2.b markers
 along those four lines (`make check-macro-drc-r22`, `runs/r23_eco.rst`). The sign-off tool's DRC
@@ -152,7 +152,7 @@ Open items:
   column 77.9 um wide against the plan's 80 um, and the same 4 macros away from release 1.0's
   places. Each is a row of `signoff/pending`; none can be met while the gap stands, since the
   macros that met must move and take their nets with them.
-- The sign-off tool's DRC does not look inside the kit's macros, so it passed release 2.2's layout
+- The sign-off tool's DRC does not look inside the kit's macros, so it passes release 2.2's layout
   with its NW.b and M2.b faults. That is the `tool:` row of `signoff/pending`; `make
   check-macro-drc-r23` runs the kit's decks along every macro edge in its stead, and reads only
   3 um on either side of an edge. The weight macro's own layout has 4 `metal1_pin_Offgrid` markers
